@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/spirula.toml
 PYTHON ?= python3
 
-.PHONY: all cases test mutants flow place image early checks scan-shift reset-x signoff ci clean
+.PHONY: all cases test mutants flow place image early checks scan-shift reset-x layout-checks signoff ci clean
 
 all: place
 
@@ -44,10 +44,20 @@ reset-x:
 	$(PYTHON) tests/reset/reset_x.py
 	$(PYTHON) tests/reset/reset_x.py --spoil
 
+# utilisation and current density of the routed chip, from the whole sign-off run's reports,
+# then spoiled inputs that must fail
+layout-checks:
+	$(PYTHON) tests/layout/utilisation.py
+	@if $(PYTHON) tests/layout/utilisation.py --spoil; then echo "utilisation passed a spoiled input"; exit 1; fi
+	$(PYTHON) tests/layout/current_density.py
+	@if $(PYTHON) tests/layout/current_density.py --spoil; then echo "current density passed a spoiled input"; exit 1; fi
+
+# every result from the committed files: the flow to the GDS and hand-off, the whole sign-off run,
+# and the project's own checks
 signoff:
-	$(MAKE) -C flow all
+	$(MAKE) -C flow all handoff
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) scan-shift reset-x
+	$(MAKE) scan-shift reset-x layout-checks
 
 ci: test mutants place early checks
 	@echo "ci: every step passed"

@@ -138,15 +138,15 @@ edge        pads in order
 ==========  ==================================================================================
 north       west to east: IOVDD, IOVSS, VDD, VSS, ``rst_n``, ``clk`` (at the centre), an empty
             slot, VDD, VSS, IOVDD, IOVSS
-east        south to north: IOVDD, IOVSS, VDD, VSS, ``trst_n``, ``tdi``, ``tms``, ``tck``,
-            ``tdo``, VDD, VSS
+east        south to north: IOVDD, IOVSS, VDD, VSS, ``trst_n``, ``tdi``, ``tms``, ``tck`` and
+            ``tdo`` (abutting, in one slot), VDD, VSS
 west        south to north: IOVDD, IOVSS, VDD, VSS, ``trig_ping``, ``trig_done``,
             ``stat_fault``, VDD, VSS
 ==========  ==================================================================================
 
 Each edge has two core supply pairs, one near each end, so that no part of the core ring is
-farther than half an edge from a pad. ``tck`` and ``tdo`` are neighbours for the TDO branch
-described below.
+farther than half an edge from a pad. ``tck`` and ``tdo`` abut in one slot of the east edge, so
+that the TDO branch described below is as short as it can be.
 
 The south edge sets the die width. Its 34 pad cells are 80 um wide and the corner cells 180 um.
 Each of the six I/O supply pads on that edge is kept 5 um from its neighbours by an I/O filler,

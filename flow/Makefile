@@ -31,7 +31,7 @@ LAYOUT_SCRIPTS = $(SCRIPTS)/corners.tcl $(SCRIPTS)/stage_report.tcl
 CTS_INPUT ?= stitch
 
 .PHONY: all synth floorplan scan pdn place timing image check ci ci-checks check-fails lanes record clean stitch
-.PHONY: cts grt route eco gds handoff image-routed timing-cts timing-grt timing-route timing-final
+.PHONY: cts grt route eco gds handoff image-routed timing-cts timing-grt timing-route timing-final timing-capture
 
 all: synth floorplan scan pdn place timing image check stitch cts timing-cts grt timing-grt route timing-route eco timing-final gds image-routed
 
@@ -87,19 +87,30 @@ stitch: place
 	  --outputs $(BUILD)/stitch.odb $(BUILD)/stitch.v $(BUILD)/reports/scan_chains.txt \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/scan_stitch.tcl
 
+# Setup repair runs with the slow corner alone, hold repair with both, each in a session of its own.
 cts: $(CTS_INPUT)
-	@CTS_INPUT_DB=$(BUILD)/$(CTS_INPUT).odb $(STAGE) cts --prefixes CTS_ \
-	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS \
+	@CTS_INPUT_DB=$(BUILD)/$(CTS_INPUT).odb STA_CORNERS=slow $(STAGE) cts --prefixes CTS_ \
+	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS STA_CORNERS \
 	  --inputs $(BUILD)/$(CTS_INPUT).odb $(SDC_INPUTS) $(SCRIPTS)/cts.tcl $(LAYOUT_SCRIPTS) \
-	  --outputs $(BUILD)/cts.odb \
+	  --outputs $(BUILD)/cts_setup.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/cts.tcl
+	@$(STAGE) cts_hold --prefixes CTS_ --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS \
+	  --inputs $(BUILD)/cts_setup.odb $(SDC_INPUTS) $(SCRIPTS)/cts_hold.tcl $(LAYOUT_SCRIPTS) \
+	  --outputs $(BUILD)/cts.odb \
+	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/cts_hold.tcl
 
 grt: cts
-	@$(STAGE) grt --prefixes GRT_ \
-	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS CTS_HOLD_BUFFER_PERCENT \
-	  --inputs $(BUILD)/cts.odb $(SDC_INPUTS) $(SCRIPTS)/grt.tcl $(LAYOUT_SCRIPTS) \
-	  --outputs $(BUILD)/grt.odb \
+	@STA_CORNERS=slow $(STAGE) grt --prefixes GRT_ \
+	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS STA_CORNERS \
+	  --inputs $(BUILD)/cts.odb $(SDC_INPUTS) $(SCRIPTS)/grt.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	  --outputs $(BUILD)/grt_setup.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/grt.tcl
+	@$(STAGE) grt_hold --prefixes GRT_ \
+	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS CTS_HOLD_BUFFER_PERCENT \
+	  --inputs $(BUILD)/grt_setup.odb $(SDC_INPUTS) $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/route_layers.tcl \
+	    $(LAYOUT_SCRIPTS) \
+	  --outputs $(BUILD)/grt.odb $(BUILD)/route.guide \
+	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/grt_hold.tcl
 
 route: grt
 	@$(STAGE) route --prefixes DRT_ --variables FUNC_SDC ROUTE_SIGNAL_LAYERS \
@@ -107,12 +118,36 @@ route: grt
 	  --outputs $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/route.spef \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/route.tcl
 
-# final.odb is the routed database after the ECO, which repairs nothing when nothing is left
+# final.odb is the routed database after the ECO, which repairs nothing when nothing is left:
+# a setup pass at the slow corner alone, a hold pass of the scan paths under mode shift, a second
+# setup pass on the extracted result, then a hold pass at both corners
 eco: route timing-route
-	@$(STAGE) eco --prefixes ECO_ --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS \
-	  DRT_FILL_CELLS DRT_END_ITERATION \
+	@ECO_PASS=setup STA_CORNERS=slow $(STAGE) eco_setup --prefixes ECO_ \
+	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
+	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS STA_CORNERS \
 	  --inputs $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/reports/route_slow.json \
-	    $(BUILD)/reports/route_fast.json $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(LAYOUT_SCRIPTS) \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	  --outputs $(BUILD)/eco_setup.odb \
+	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
+	@ECO_PASS=test ECO_TEST_SDC=$(dir $(FUNC_SDC))shift.sdc $(STAGE) eco_test --prefixes ECO_ \
+	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
+	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
+	  --inputs $(BUILD)/eco_setup.odb $(BUILD)/route.spef \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	  --outputs $(BUILD)/eco_test.odb \
+	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
+	@STA_CORNERS=slow $(STAGE) eco_drive --prefixes ECO_ DRIVE_ \
+	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
+	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS STA_CORNERS \
+	  --inputs $(BUILD)/eco_test.odb $(BUILD)/route.spef \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco_drive.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	  --outputs $(BUILD)/eco_drive.odb $(BUILD)/eco_drive.spef \
+	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco_drive.tcl
+	@ECO_PASS=hold ECO_HOLD_INPUT=eco_drive $(STAGE) eco --prefixes ECO_ \
+	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
+	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
+	  --inputs $(BUILD)/eco_drive.odb $(BUILD)/eco_drive.spef \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef $(BUILD)/final.v \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
 
@@ -166,6 +201,19 @@ timing-route: route
 
 timing-final: eco
 	$(call layout_timing,final,$(BUILD)/final.spef)
+
+# scan capture (constraints/capture.sdc) on the final database, one corner a session: the flow's
+# own report for repair, which sign-off's timing of mode capture judges
+CAPTURE_SDC = $(dir $(FUNC_SDC))capture.sdc
+timing-capture: eco
+	@for corner in slow fast; do \
+	  STA_STAGE=final STA_CORNER=$$corner STA_MODE=capture STA_SDC=$(CAPTURE_SDC) \
+	  $(STAGE) timing_final_capture_$$corner --variables FUNC_SDC STA_STAGE STA_CORNER STA_MODE STA_SDC \
+	    --inputs $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_INPUTS) $(SCRIPTS)/layout_timing.tcl \
+	    --outputs $(BUILD)/reports/final_capture_$$corner.json \
+	    -- $(OPENROAD_LAYOUT) $(SCRIPTS)/layout_timing.tcl || exit 1; \
+	  grep "^final_capture_$$corner:" $(BUILD)/logs/timing_final_capture_$$corner.log; \
+	done
 
 image: place
 	@$(STAGE) image \

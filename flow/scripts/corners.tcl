@@ -2,13 +2,18 @@
 
 set_thread_count $::env(LAYOUT_THREADS)
 
-define_corners slow fast
+# A session for setup repair loads the slow corner alone (STA_CORNERS=slow): with both corners
+# loaded, the divided and forwarded clocks take latencies from the wrong corner, and repair_timing
+# spends its passes on sounding outputs that miss by 2.7 ns only in such a session.
+set ::sta_corners [expr {[info exists ::env(STA_CORNERS)] ? $::env(STA_CORNERS) : {slow fast}}]
+define_corners {*}$::sta_corners
 set platform_lib $::env(PLATFORM_DIR)/lib
 
 foreach {corner cells io sram} {
   slow slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C
   fast fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C
 } {
+  if {$corner ni $::sta_corners} continue
   read_liberty -corner $corner $platform_lib/sg13g2_stdcell_${cells}.lib
   read_liberty -corner $corner $platform_lib/sg13g2_io_${io}.lib
   foreach macro {256x64 256x32 512x64 512x32} {

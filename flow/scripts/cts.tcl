@@ -1,4 +1,4 @@
-# Clock trees, timing repair at the slow and fast corners, legalisation
+# Clock trees and setup repair at the slow corner, legalisation
 
 set build $::env(BUILD)
 read_db $::env(CTS_INPUT_DB)
@@ -14,7 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 # TDO branch
 # The TDO flops get an inverter of their own, joined to the tck pad's net only once the tree is
 # built, so that no tree buffer lies on the 4.74 ns path from the tck pin to the tdo pin. They sit
-# at the core's east edge in front of the tdo pad, and take the stronger flop of the same function.
+# at the core's east edge in front of the tdo pad.
 set tdo_pad [$block findInst u_pad_tdo]
 set tck_pad [$block findInst u_pad_tck]
 set tdo_flops {}
@@ -28,13 +28,58 @@ foreach pin {c2p c2p_en} {
 set tdo_clock [odb::dbNet_create $block tdo_clock]
 set tdo_inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_TDO_INVERTER)] tdo_clock_inv]
 [$tdo_inverter findITerm Y] connect $tdo_clock
-[$tdo_inverter findITerm VDD] connect [$block findNet VDD]
-[$tdo_inverter findITerm VSS] connect [$block findNet VSS]
+# The TDO flops are in no scan chain (tck flops are left out), so they take the plain flop, whose
+# clock-to-output is 85 ps shorter than the scan flop's at this load. Each is made anew under
+# its own name, and the tie cell that held its scan pins goes with them.
+set flop_master [[ord::get_db] findMaster $::env(CTS_TDO_FLOP)]
+set new_flops {}
 foreach flop $tdo_flops {
-  $flop swapMaster [[ord::get_db] findMaster $::env(CTS_TDO_FLOP)]
-  set clock_pin [$flop findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $tdo_clock
+  set name [$flop getName]
+  set nets [dict create]
+  foreach iterm [$flop getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set location [$flop getLocation]
+  odb::dbInst_destroy $flop
+  set flop [odb::dbInst_create $block $flop_master $name]
+  foreach mterm [$flop_master getMTerms] {
+    set pin [$mterm getName]
+    if {$pin eq "CLK" || [$mterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $nets $pin]} {
+      error "cts: $name has no net for pin $pin of $::env(CTS_TDO_FLOP)"
+    }
+    [$flop findITerm $pin] connect [dict get $nets $pin]
+    dict unset nets $pin
+  }
+  [$flop findITerm CLK] connect $tdo_clock
+  dict unset nets CLK
+  # the scan pins' tie net, now without a load
+  foreach net_name [lsort -unique [lmap net [dict values $nets] {$net getName}]] {
+    set net [$block findNet $net_name]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match "sg13g2_tie*" [[[$iterm getInst] getMaster] getName]]
+          && [llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+    }
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  lappend new_flops $flop
+}
+set tdo_flops $new_flops
+# The new cells' supply pins join the grid by the stored rules now, before the inverter is made
+# dont_touch: a direct dbITerm connect left them on no net in run r09.
+global_connect
+foreach inst [concat [list $tdo_inverter] $tdo_flops] {
+  foreach pin {VDD VSS} {
+    if {[[$inst findITerm $pin] getNet] eq "NULL"} {
+      error "cts: [$inst getName]/$pin is on no supply net"
+    }
+  }
 }
 
 set core [$block getCoreArea]
@@ -115,20 +160,13 @@ detailed_placement
 estimate_parasitics -placement
 report_stage cts_built
 
-# timing repair
+# setup repair, at the slow corner alone (make runs this stage with STA_CORNERS=slow); hold repair
+# follows in cts_hold.tcl with both corners
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_last_gasp
-# Hold repair may use the kit's delay cells, which take a fraction of the buffers' area for
-# the macros' data-in hold at the fast corner.
-unset_dont_use [get_lib_cells */sg13g2_dlygate*]
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-
-# supplies of the tree and repair cells
 global_connect
 
 estimate_parasitics -placement
-report_stage cts
-write_db $build/cts.odb
-write_sdc -no_timestamp $build/cts.sdc
+report_stage cts_setup
+write_db $build/cts_setup.odb

@@ -1,150 +1,196 @@
-# Last repairs on the routed chip, judged on its extracted parasitics
+# Last repairs on the routed chip, judged on its extracted parasitics, in two passes:
+#   ECO_PASS=setup  slew, fanout and setup at the slow corner alone (STA_CORNERS=slow)
+#   ECO_PASS=test   hold of the scan shift and capture paths at both corners, under the
+#                   constraints of mode shift (ECO_TEST_SDC), which mode func holds constant
+#   ECO_PASS=hold   hold at both corners; writes the final database
+# With both corners in one session the divided and forwarded clocks take latencies from the wrong
+# corner, so setup is judged and repaired with the slow corner alone.
 
 set build $::env(BUILD)
 set reports $build/reports
-read_db $build/route.odb
+set pass $::env(ECO_PASS)
+source $::env(FLOW_DIR)/scripts/eco_route.tcl
+# the hold pass follows the test pass, or the setup pass where the test pass is not run
+set hold_input [expr {[info exists ::env(ECO_HOLD_INPUT)] ? $::env(ECO_HOLD_INPUT) : "eco_setup"}]
+switch $pass {
+  setup   { read_db $build/route.odb }
+  test    { read_db $build/eco_setup.odb }
+  hold    { read_db $build/$hold_input.odb }
+  default { error "eco: unknown pass $pass" }
+}
 source $::env(FLOW_DIR)/scripts/corners.tcl
 source $::env(FLOW_DIR)/scripts/stage_report.tcl
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc [expr {$pass eq "test" ? $::env(ECO_TEST_SDC) : $::env(FUNC_SDC)}]
 set_propagated_clock [all_clocks]
 set_dont_use [concat $::env(SYNTH_DONT_USE) sg13g2_dlygate*]
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
-read_spef -corner slow $build/route.spef
-read_spef -corner fast $build/route.spef
+source $::env(FLOW_DIR)/scripts/route_layers.tcl
+set block [ord::get_db_block]
 
-# what is left to repair
-# Each corner is judged from its own session (make timing-route), because with both corners in
-# one session the divided and forwarded clocks take latencies from the wrong corner.
-set repair_setup 0
-set repair_hold 0
-foreach corner {slow fast} {
-  set handle [open $reports/route_${corner}.json]
-  set figures [read $handle]
-  close $handle
-  regexp {"setup_wns_ns": (-?[0-9.]+)} $figures found setup
-  regexp {"hold_wns_ns": (-?[0-9.]+)} $figures found hold
-  regexp {"clk": (-?[0-9.]+)} $figures found clock
-  puts "eco: $corner corner, setup WNS $setup ns (clk $clock ns), hold WNS $hold ns"
-  if {$clock < 0} {
-    set repair_setup 1
-  }
-  if {$hold < 0} {
-    set repair_hold 1
+# parasitics: those of the routed database, or extracted again after an earlier pass changed it
+set spef $build/route.spef
+foreach {this earlier} [list test eco_setup hold $hold_input hold eco_setup] {
+  if {$pass eq $this && [file exists $build/$earlier.spef]} {
+    set spef $build/$earlier.spef
+    break
   }
 }
-foreach {kind min_max} {setup max hold min} {
-  set paths [find_timing_paths -path_delay $min_max -slack_max 0.0 -group_path_count 10 -endpoint_path_count 1]
-  foreach path $paths {
+foreach corner $::sta_corners {
+  read_spef -corner $corner $spef
+}
+
+proc eco_worst {kind min_max} {
+  foreach path [find_timing_paths -path_delay $min_max -slack_max 0.0 -group_path_count 10 -endpoint_path_count 1] {
     puts [format "eco:   %s %.3f ns %s" $kind [get_property $path slack] \
       [get_full_name [get_property $path endpoint]]]
   }
 }
 
-# Timing repair at global route can take buffers off a net and leave its driver over the
-# fanout limit of 8, which only repair_design mends.
-report_check_types -max_fanout -violators > $reports/eco_fanout.rpt
-set handle [open $reports/eco_fanout.rpt]
-set fanout [regexp -all {VIOLATED} [read $handle]]
-close $handle
-puts "eco: $fanout pins over their fanout limit"
+if {$pass eq "setup"} {
+  # what is left to repair: setup of clk from the slow corner's own session (make timing-route)
+  set handle [open $reports/route_slow.json]
+  set figures [read $handle]
+  close $handle
+  regexp {"setup_wns_ns": (-?[0-9.]+)} $figures found setup
+  regexp {"clk": (-?[0-9.]+)} $figures found clock
+  puts "eco: slow corner, setup WNS $setup ns (clk $clock ns)"
+  set repair_setup [expr {$clock < 0}]
+  eco_worst setup max
 
-if {($repair_setup || $repair_hold || $fanout > 0) && $::env(ECO_REPAIR)} {
-  set block [ord::get_db_block]
+  # Timing repair at global route can take buffers off a net and leave its driver over the
+  # fanout limit of 8, which only repair_design mends.
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
+  set handle [open $reports/eco_electrical.rpt]
+  set electrical [regexp -all {VIOLATED} [read $handle]]
+  close $handle
+  puts "eco: $electrical pins over their slew, capacitance or fanout limit"
 
-  # nets and places before the repair
-  set locations [dict create]
-  foreach inst [$block getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
+  if {($repair_setup || $electrical > 0) && $::env(ECO_REPAIR)} {
+    eco_snapshot
+    # The test controls are lifted from case analysis for repair_design, as at global route.
+    # Weak gates that drive the long detours round the macros reach 3 ns of slew, within
+    # Liberty's limit, and repair_timing could not rebuffer them on extracted parasitics
+    # (RSZ-0075 in run r12), so repair_design works to a tighter slew of the flow's own.
+    source [file join [file dirname $::env(FUNC_SDC)] test_controls.tcl]
+    foreach pin [concat $test_mode_pin $extest_pin $bsr_drive_pin] {
+      unset_case_analysis $pin
+    }
+    set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+    repair_design
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+    puts [format "eco: setup WNS %.3f ns after repair_design" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+    if {$repair_setup} {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+    }
+    puts [format "eco: setup WNS %.3f ns after repair_timing" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+    detailed_placement
+    eco_reroute eco_setup
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $build/eco_setup.spef
+  } elseif {$repair_setup || $electrical > 0} {
+    puts "eco: repair turned off (ECO_REPAIR 0); it would run repair_design for $electrical\
+      violations and setup repair $repair_setup"
+    file delete $build/eco_setup.spef
+  } else {
+    puts "eco: no setup or electrical repair needed"
+    file delete $build/eco_setup.spef
   }
-  set pins [dict create]
-  foreach net [$block getNets] {
-    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  write_db $build/eco_setup.odb
+} elseif {$pass eq "test"} {
+  set repair_hold 0
+  foreach corner $::sta_corners {
+    set hold [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]
+    puts [format "eco: mode shift, %s corner, hold WNS %.3f ns" $corner $hold]
+    if {$hold < 0} {
+      set repair_hold 1
+    }
   }
-
-  remove_fillers
-  global_route -start_incremental
-
-  # The test controls are lifted from case analysis for repair_design, as at global route.
-  source [file join [file dirname $::env(FUNC_SDC)] test_controls.tcl]
-  foreach pin [concat $test_mode_pin $extest_pin $bsr_drive_pin] {
-    unset_case_analysis $pin
-  }
-  repair_design
-  read_sdc $::env(FUNC_SDC)
-  set_propagated_clock [all_clocks]
-
-  if {$repair_setup} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-  }
-  if {$repair_hold} {
+  eco_worst hold min
+  file delete $build/eco_test.spef
+  if {$repair_hold && $::env(ECO_REPAIR)} {
+    eco_snapshot
     unset_dont_use [get_lib_cells */sg13g2_dlygate*]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    detailed_placement
+    eco_reroute eco_test
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+    write_spef $build/eco_test.spef
+  } else {
+    puts "eco: no hold repair in mode shift"
   }
-  detailed_placement
+  write_db $build/eco_test.odb
+} else {
+  # hold at both corners, in this session
+  set repair_hold 0
+  foreach corner $::sta_corners {
+    set hold [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]
+    puts [format "eco: %s corner, hold WNS %.3f ns" $corner $hold]
+    if {$hold < 0} {
+      set repair_hold 1
+    }
+  }
+  eco_worst hold min
+  if {$repair_hold && $::env(ECO_REPAIR)} {
+    eco_snapshot
+    unset_dont_use [get_lib_cells */sg13g2_dlygate*]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    detailed_placement
+    eco_reroute eco_hold
+  } elseif {$repair_hold} {
+    puts "eco: repair turned off (ECO_REPAIR 0); hold repair would run"
+  } else {
+    puts "eco: no hold repair needed"
+  }
 
-  # Wires of every net whose pins changed or moved are routed afresh.
-  set touched {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set now [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-    set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne $now}]
-    if {!$changed} {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[dict get $locations [$inst getName]] ne [$inst getLocation]} {
-          set changed 1
+  # Supply pins that global_connect leaves open, such as those of a dont_touch cell
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {[$iterm getNet] eq "NULL" && ($type eq "POWER" || $type eq "GROUND")} {
+        set supply [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect [$block findNet $supply]
+        $inst setDoNotTouch $held
+        puts "eco: [$inst getName]/[[$iterm getMTerm] getName] joined to $supply"
+      }
+    }
+  }
+
+  # Port shapes of the signal pads
+  # place_bondpad draws each port over its bond pad on TopMetal2. A signal bond pad is metal on
+  # Metal2 to TopMetal2 by its own cell, and no signal is routed above TopMetal1, so the port is
+  # drawn on the bond pad's TopMetal1; supply ports stay on TopMetal2, which carries the grid.
+  set top_signal [[ord::get_db_tech] findLayer TopMetal1]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+          set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          odb::dbBPin_destroy $bpin
+          set bpin [odb::dbBPin_create $bterm]
+          odb::dbBox_create $bpin $top_signal {*}$corners
+          $bpin setPlacementStatus FIRM
+          incr moved
           break
         }
       }
     }
-    if {$changed} {
-      lappend touched $net
-    }
   }
-  puts "eco: [llength $touched] nets routed again"
-  foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  puts "eco: $moved signal ports drawn on TopMetal1 of their bond pads"
+
+  write_db $build/final.odb
+  write_def $build/final.def
+  write_verilog $build/final.v
+
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $build/final.spef
+  foreach corner $::sta_corners {
+    read_spef -corner $corner $build/final.spef
   }
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-  detailed_route -output_drc $reports/eco_drc.rpt \
-    -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
-  filler_placement $::env(DRT_FILL_CELLS)
-  global_connect
-  check_antennas -report_file $reports/eco_antennas.rpt
-} elseif {$repair_setup || $repair_hold || $fanout > 0} {
-  puts "eco: repair turned off (ECO_REPAIR 0); it would run repair_design for $fanout fanout\
-    violations, setup repair $repair_setup, hold repair $repair_hold"
-} else {
-  puts "eco: nothing left to repair"
+  report_stage final
 }
-
-# Supply pins that global_connect leaves open, such as those of a dont_touch cell
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isCore]} continue
-  foreach iterm [$inst getITerms] {
-    set type [$iterm getSigType]
-    if {[$iterm getNet] eq "NULL" && ($type eq "POWER" || $type eq "GROUND")} {
-      set supply [expr {$type eq "POWER" ? "VDD" : "VSS"}]
-      set held [$inst isDoNotTouch]
-      $inst setDoNotTouch 0
-      $iterm connect [[ord::get_db_block] findNet $supply]
-      $inst setDoNotTouch $held
-      puts "eco: [$inst getName]/[[$iterm getMTerm] getName] joined to $supply"
-    }
-  }
-}
-
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
-report_stage final

@@ -1,4 +1,5 @@
-# Global route, repair on its parasitics, antenna repair
+# Global route and repair on its parasitics at the slow corner (make runs this stage with
+# STA_CORNERS=slow); hold and antenna repair follow in grt_hold.tcl with both corners
 
 set build $::env(BUILD)
 set reports $build/reports
@@ -9,19 +10,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use [concat $::env(SYNTH_DONT_USE) sg13g2_dlygate*]
-
-# Signals stay below TopMetal2, which carries only power. Metal2 and Metal3 are kept free for
-# the pins and the cells' local wiring, which lets detailed routing finish in reasonable time.
-set_routing_layers -signal $::env(ROUTE_SIGNAL_LAYERS) -clock $::env(ROUTE_SIGNAL_LAYERS)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+source $::env(FLOW_DIR)/scripts/route_layers.tcl
 
 # Over the macros
 # Signal wires over the SRAMs collided with their Metal4 supply pins and with the Metal5 straps and
 # vias that join them, and detailed routing could not take them off. Signals go around the macros.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -30,6 +26,48 @@ foreach inst [$block getInsts] {
       [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
 }
+
+# Diodes at the macros
+# The SRAMs' abstracts carry no antenna figures, so a net into a macro pin, or out of one into a
+# gate, can break the antenna rule in the GDS while check_antennas passes. Each such input pin,
+# and each gate that a macro drives, gets a diode of its own beside it before routing. Clock
+# nets are left out: the tree drives each macro clock pin from a buffer beside it.
+set diode_master [[ord::get_db] findMaster $::env(GRT_MACRO_DIODE)]
+set targets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      # beside the pin, just outside the macro's edge that holds it
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 3 * $dbu : [$box yMax] + 3 * $dbu}]
+      lappend targets [list $net $x $y]
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+          lassign [[$load getInst] getLocation] x y
+          lappend targets [list $net $x $y]
+        }
+      }
+    }
+  }
+}
+set index 0
+foreach target $targets {
+  lassign $target net x y
+  set diode [odb::dbInst_create $block $diode_master macro_diode_$index]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr index
+}
+puts "grt: $index diodes beside the macros' pins and the gates they drive"
+global_connect
+detailed_placement
+check_placement -verbose
 
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/grt_congestion.rpt -verbose
@@ -53,20 +91,12 @@ global_route -end_incremental -congestion_report_file $reports/grt_congestion_de
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_last_gasp
-unset_dont_use [get_lib_cells */sg13g2_dlygate*]
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grt_congestion_timing.rpt
-
-# antennas
-repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) \
-  -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 check_placement -verbose
-check_antennas -report_file $reports/grt_antennas.rpt
-
 global_connect
+
 estimate_parasitics -global_routing
-report_stage grt
-write_guides $build/route.guide
-write_db $build/grt.odb
+report_stage grt_setup
+write_db $build/grt_setup.odb

@@ -19,8 +19,10 @@ foreach macro {256x64 256x32 512x64 512x32} {
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# mode func unless another mode's constraints are named (STA_SDC, with STA_MODE for the report names)
+set sdc [expr {[info exists ::env(STA_SDC)] && $::env(STA_SDC) ne "" ? $::env(STA_SDC) : $::env(FUNC_SDC)}]
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 if {[file exists $build/$stage.spef]} {
   read_spef $build/$stage.spef
@@ -31,6 +33,9 @@ if {[file exists $build/$stage.spef]} {
 }
 
 set name ${stage}_${corner}
+if {[info exists ::env(STA_MODE)] && $::env(STA_MODE) ne "" && $::env(STA_MODE) ne "func"} {
+  set name ${stage}_$::env(STA_MODE)_${corner}
+}
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout input_pins} -digits 3 > $reports/${name}_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \

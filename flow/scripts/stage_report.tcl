@@ -1,4 +1,4 @@
-# Timing and size figures of a stage from the clock tree on, at both corners
+# Timing and size figures of a stage from the clock tree on, at the corners of the session
 
 proc report_stage {stage {extra {}}} {
   set reports $::env(BUILD)/reports
@@ -12,7 +12,7 @@ proc report_stage {stage {extra {}}} {
   report_clock_skew -setup > $reports/${stage}_skew.rpt
 
   set figures {}
-  foreach corner {slow fast} {
+  foreach corner $::sta_corners {
     set scene [sta::find_scene $corner]
     foreach {kind min_max} {setup max hold min} {
       set wns [expr {[sta::worst_slack_scene $scene $min_max] * 1e9}]

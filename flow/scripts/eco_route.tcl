@@ -1,0 +1,62 @@
+# Procedures of the ECO passes: note the nets and places before a repair, and route again the
+# nets whose pins changed or moved after it
+
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set ::eco_locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set ::eco_locations [$inst getName] [$inst getLocation]
+  }
+  set ::eco_pins [dict create]
+  foreach net [$block getNets] {
+    dict set ::eco_pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  }
+  remove_fillers
+  global_route -start_incremental
+}
+
+proc eco_reroute {name} {
+  set block [ord::get_db_block]
+  set reports $::env(BUILD)/reports
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set net_name [$net getName]
+    set now [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    set changed [expr {![dict exists $::eco_pins $net_name] || [dict get $::eco_pins $net_name] ne $now}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![dict exists $::eco_locations [$inst getName]] ||
+            [dict get $::eco_locations [$inst getName]] ne [$inst getLocation]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend touched $net
+    }
+  }
+  puts "$name: [llength $touched] nets routed again"
+  foreach net $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/${name}_congestion.rpt
+  set route_args [list -output_drc $reports/${name}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas] > 0 && $round < $::env(DRT_ANTENNA_ROUNDS)} {
+    repair_antennas sg13g2_antennanp
+    detailed_route {*}$route_args
+    incr round
+  }
+  check_antennas -report_file $reports/${name}_antennas.rpt
+  filler_placement $::env(DRT_FILL_CELLS)
+  global_connect
+  puts "$name: [drt::detailed_route_num_drvs] violations after routing"
+  return [llength $touched]
+}
