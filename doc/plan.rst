@@ -161,19 +161,18 @@ die with it. The review of the plan had counted 70 um outside the pads (3,220 um
 ring offset comes on top of the bond pad.
 
 The core height follows from utilisation. The target is 52% of the routed design, counting the
-standard cells (with scan, the clock tree and repair buffers) and the macros over the core area.
-The plan first took 1.3 for the growth from the synthesised area to the routed one (scan 11 to
-13%, tree and repair 15 to 20%). The routed run r10 measured 1.48 (725,895 um2 synthesised,
-1,077,249 um2 routed, with scan flops, 1,478 hold cells and the tree), which filled the core to
-55.2%. The core is therefore sized with a growth of 1.5. The macros take 1.182 mm2, so
+standard cells (with scan, the clock tree, repair buffers and diodes) and the macros over the core
+area. The plan first took 1.3 for the growth from the synthesised area to the routed one (scan 11
+to 13%, tree and repair 15 to 20%). The routed run r10 measured 1.48, before the chains were
+stitched, and filled its core to 55.2%. With the chains stitched, hold repair at both corners and
+a diode at every macro pin, run r12 reached 1.53 at global route, 52.4% of a core sized for 1.5.
+The core is therefore sized with a growth of 1.6. The macros take 1.182 mm2, so
 
-   core area = (1.182 mm2 + 1.5 x synthesised area) / 0.52
+   core area = (1.182 mm2 + 1.6 x synthesised area) / 0.52
 
 and the floorplan script computes the height from it for the core width that the pad ring
-leaves. With one lane the synthesised area is 0.726 mm2 without ABC's buffers, which gives a
-core of about 4.37 mm2, 2,685 um wide and about 1,630 um high. The placed and routed figures of
-runs r06 to r10 are for the earlier core of 1,523 um (growth 1.3); the larger core has not been
-placed and routed yet.
+leaves. With one lane the synthesised area is 0.727 mm2 without ABC's buffers, which gives a
+core of 4.52 mm2, 2,685 um wide and 1,682 um high, in a die of 3,405 x 2,408 um (run r12).
 
 Floorplan
 ---------
@@ -230,6 +229,38 @@ from the pads but draws the least, so its stripe pitch is chosen from the IR map
 
 MBIST tests one macro at a time, so the array power never exceeds one macro's, which is below
 the functional peak.
+
+Routing
+-------
+
+Signals route on Metal2 to TopMetal1, and Metal1 is left to the cells. The SRAMs obstruct Metal1
+to Metal3 but only part of Metal4, and their Metal4 supply pins and the Metal5 straps that cross
+them leave no room for signal wires, so global routing puts obstructions on Metal4, Metal5 and
+TopMetal1 over every macro. Signals go round the macro rows, through the 60 um channels between
+the macros of a row or past their ends. A net between logic on the two sides of a row can then be
+a millimetre long, which the placer does not see.
+
+The SRAM abstracts carry no antenna figures, so the router's antenna check passes nets that break
+the rule in the GDS. Before global routing each macro input pin, and each gate that a macro output
+drives, gets an ``sg13g2_antennanp`` beside it (3,316 diodes). Antenna repair runs again after
+global and after detailed routing.
+
+Each signal port is drawn on its bond pad's TopMetal1. The bond pad cell is metal from Metal2 to
+TopMetal2, so the port is on the pad's own metal whichever layer names it. No signal wire is routed
+above TopMetal1, and the supply ports stay on TopMetal2 with the grid.
+
+The last repairs are made on the routed database in passes, each in its own session, which route
+again only the nets whose pins changed or moved:
+
+==========  =====================================================================================
+pass        what it repairs
+==========  =====================================================================================
+setup       slew, capacitance and fanout, then setup, at the slow corner alone. Slews are held to
+            0.8 ns, tighter than Liberty's, and a gate on a failing path that is still slower gets
+            an ``sg13g2_buf_8`` beside it.
+test        hold of the scan paths under the constraints of mode shift, at both corners
+hold        hold at both corners in mode func, then the final database and its parasitics
+==========  =====================================================================================
 
 Clock tree
 ----------

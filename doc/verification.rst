@@ -255,8 +255,8 @@ What is not covered
   abort never reaches, does not read done. The other per-macro fields are not checked.
 - Soundings are bin means after a median filter, so an error in one cell that moves no bin's mean
   is not seen. The compression is checked only through the soundings.
-- Scan shift through the internal chains is to be simulated by its own script, not by this bench;
-  that script is not built yet.
+- Scan shift through the internal chains is simulated by its own script (below), not by this
+  bench, and no scan capture pattern is run at all.
 - The lane cycles read 0 after ``rst_n`` until a window cell has been compressed; the bench does
   not check that value.
 - A trigger and a sample packet in the same cycle, a trigger in the cycle of a replica header, and
@@ -276,3 +276,31 @@ Mutation check
   which is not predictable from ``tck``.
 - ``angle_solver``: one bit of the CORDIC input normalisation held low.
 - ``tap_ctrl``: the edge detector of the STATUS clear request inverted, which clears a cycle later.
+
+Own checks
+----------
+
+Sign-off measures most targets itself. These scripts check what it does not, and each is run once
+on a spoiled input that it must reject:
+
+===================================  ==========================================  ==================================
+check                                what it passes                              spoiled input that must fail
+===================================  ==========================================  ==================================
+``tests/scan/scan_shift.py``         0011 shifted through each of the eight      a broken link in one chain, and a
+                                     chains and the boundary-scan register of    chain length that the report
+                                     the stitched netlist comes out whole, after misstates
+                                     exactly the chain's length
+``tests/reset/reset_x.py``           four-state simulation of the RTL: no        ``sd_valid`` left out of its reset
+                                     control output is unknown after reset
+``tests/layout/utilisation.py``      utilisation of the routed chip, as the      the figure raised to 55%
+                                     sign-off run measures it, at most 52%
+``tests/layout/current_density.py``  every supply wire and via of the sign-off   every current scaled by five
+                                     run's current report at most 56% of the
+                                     technology LEF's DC limit
+===================================  ==========================================  ==================================
+
+The current-density check takes each wire segment's width from the supply shapes of the routed
+database (wires, via metal and every instance's supply pins), and counts each via row as if one
+cut carried its current, which overstates the density of the grid's via arrays. A row that no
+shape holds fails the check.
+

@@ -119,8 +119,8 @@ route: grt
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/route.tcl
 
 # final.odb is the routed database after the ECO, which repairs nothing when nothing is left:
-# a setup pass at the slow corner alone, a hold pass of the scan paths under mode shift, a second
-# setup pass on the extracted result, then a hold pass at both corners
+# a setup pass at the slow corner alone, a hold pass of the scan paths under mode shift, then a
+# hold pass at both corners
 eco: route timing-route
 	@ECO_PASS=setup STA_CORNERS=slow $(STAGE) eco_setup --prefixes ECO_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
@@ -136,24 +136,17 @@ eco: route timing-route
 	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/eco_test.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
-	@STA_CORNERS=slow $(STAGE) eco_drive --prefixes ECO_ DRIVE_ \
-	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
-	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS STA_CORNERS \
-	  --inputs $(BUILD)/eco_test.odb $(BUILD)/route.spef \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco_drive.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
-	  --outputs $(BUILD)/eco_drive.odb $(BUILD)/eco_drive.spef \
-	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco_drive.tcl
-	@ECO_PASS=hold ECO_HOLD_INPUT=eco_drive $(STAGE) eco --prefixes ECO_ \
+	@ECO_PASS=hold ECO_HOLD_INPUT=eco_test $(STAGE) eco --prefixes ECO_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
 	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
-	  --inputs $(BUILD)/eco_drive.odb $(BUILD)/eco_drive.spef \
+	  --inputs $(BUILD)/eco_test.odb $(BUILD)/route.spef \
 	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef $(BUILD)/final.v \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
 
 gds: eco
 	@$(STAGE) gds --prefixes GDS_ \
-	  --inputs $(BUILD)/final.def $(SCRIPTS)/gds.py \
+	  --inputs $(BUILD)/final.def $(SCRIPTS)/gds.py $(SCRIPTS)/activ_fill.py \
 	  --outputs $(BUILD)/final.gds \
 	  -- $(PYTHON_EXE) $(SCRIPTS)/gds.py $(BUILD)/final.def $(BUILD)/final.gds $(SYNTH_TOP)
 

@@ -1,5 +1,7 @@
 # Last repairs on the routed chip, judged on its extracted parasitics, in two passes:
 #   ECO_PASS=setup  slew, fanout and setup at the slow corner alone (STA_CORNERS=slow)
+# Each pass writes its database before extraction, which drops the router's patches and left
+# wires that the next detailed_route refused (DRT-1010) in run r12.
 #   ECO_PASS=test   hold of the scan shift and capture paths at both corners, under the
 #                   constraints of mode shift (ECO_TEST_SDC), which mode func holds constant
 #   ECO_PASS=hold   hold at both corners; writes the final database
@@ -80,23 +82,60 @@ if {$pass eq "setup"} {
     read_sdc $::env(FUNC_SDC)
     set_propagated_clock [all_clocks]
     puts [format "eco: setup WNS %.3f ns after repair_design" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+
+    # Slow drivers on failing paths
+    # repair_timing on extracted parasitics could not rebuffer these nets (RSZ-0075 in run r12):
+    # a weak gate drives a detour of up to 1 mm round a macro row with 3 ns of slew. Each output
+    # on a failing path slower than the flow's slew gets a strong buffer beside its gate.
+    set drivers {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $::env(ECO_MAX_SLEW)} continue
+        if {[lsearch -exact $drivers [get_full_name $pin]] < 0} {
+          lappend drivers [get_full_name $pin]
+        }
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach name $drivers {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_full_name $net] -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_drive_$index -net_name eco_drive_${index}_net
+      incr index
+    }
+    puts "eco: $index slow drivers on failing paths buffered"
+
+    # The new nets carry no extracted parasitics, so every net is estimated from placement for
+    # the repair, and the result is judged only once extracted.
+    estimate_parasitics -placement
     if {$repair_setup} {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
     }
-    puts [format "eco: setup WNS %.3f ns after repair_timing" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+    puts [format "eco: setup WNS %.3f ns after repair_timing, estimated" [expr {[sta::worst_slack_cmd max] * 1e9}]]
     detailed_placement
     eco_reroute eco_setup
+    write_db $build/eco_setup.odb
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     write_spef $build/eco_setup.spef
+    read_spef -corner slow $build/eco_setup.spef
+    puts [format "eco: setup WNS %.3f ns extracted" [expr {[sta::worst_slack_cmd max] * 1e9}]]
+    eco_worst setup max
   } elseif {$repair_setup || $electrical > 0} {
     puts "eco: repair turned off (ECO_REPAIR 0); it would run repair_design for $electrical\
       violations and setup repair $repair_setup"
     file delete $build/eco_setup.spef
+    write_db $build/eco_setup.odb
   } else {
     puts "eco: no setup or electrical repair needed"
     file delete $build/eco_setup.spef
+    write_db $build/eco_setup.odb
   }
-  write_db $build/eco_setup.odb
 } elseif {$pass eq "test"} {
   set repair_hold 0
   foreach corner $::sta_corners {
@@ -114,12 +153,13 @@ if {$pass eq "setup"} {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     detailed_placement
     eco_reroute eco_test
+    write_db $build/eco_test.odb
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     write_spef $build/eco_test.spef
   } else {
     puts "eco: no hold repair in mode shift"
+    write_db $build/eco_test.odb
   }
-  write_db $build/eco_test.odb
 } else {
   # hold at both corners, in this session
   set repair_hold 0

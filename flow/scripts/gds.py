@@ -68,16 +68,22 @@ scripts = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayo
 environment = dict(os.environ, PDK="ihp-sg13g2",
                    KLAYOUT_PATH=os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout"))
 sealed = output.replace(".gds", "_sealed.gds")
+# The kit's script documents width as the x size but hands it to the seal ring cell's w, which
+# that cell draws upright, so the two are passed crossed. Passed as documented, the ring of run
+# r09 stood turned through the core and the metal fill followed it.
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "sealring.py"),
-                "-rd", f"width={x1 - x0}", "-rd", f"height={y1 - y0}",
+                "-rd", f"width={y1 - y0}", "-rd", f"height={x1 - x0}",
                 "-rd", f"offset_x={x0}", "-rd", f"offset_y={y0}",
                 "-rd", f"input={bare}", "-rd", f"output={sealed}"],
                env=environment, check=True)
 
-# The kit's Activ and GatPoly fill does not finish on a die of this size, so only the metals are
-# filled here.
+# The kit's Activ and GatPoly fill does not finish on a die of this size, so the kit's filler
+# fills only the metals, and activ_fill.py adds Activ and GatPoly in tiles.
+metal_filled = output.replace(".gds", "_metal_fill.gds")
 options = [item for flag in os.environ.get("GDS_FILL_SKIP", "").split() for item in ("-rd", flag)]
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
-                "-rd", f"output_file={output}", *options, sealed],
+                "-rd", f"output_file={metal_filled}", *options, sealed],
                env=environment, check=True)
+subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "activ_fill.py"),
+                metal_filled, output, top], check=True)
 print(f"gds: {output}")
