@@ -218,8 +218,9 @@ pad straps              one strap from each of the twelve core supply pads to th
 
 The pads' supply shapes lie inside the pad cells, so the ring does not reach them by itself; the
 flow draws a strap to each pad and the floorplan check tests that every core supply pad is joined.
-No IR analysis has been run on this grid yet, and the stripe pitch of the south half is still to
-be chosen from the IR map.
+At the sustained workload the whole sign-off run on r12 found a static drop of 0.14% on each rail
+(1.70 mV on VDD, 1.66 mV on VSS), fed at the six pads of each, and the grid's densest via rows
+carry 21% of the DC limit. The stripe pitch is therefore kept uniform, south half included.
 
 The requirement is a static drop under 2% per rail and a current density under 70% of the
 technology LEF's DC limit, both at 1.25 times the peak power. Sign-off computes the drop at the
@@ -280,9 +281,10 @@ so the chip has half a period less the 45 ns of the board, 4.74 ns from the ``tc
 (0.50 ns) and the ``sg13g2_IOPadTriOut16mA`` into 3 pF (3.15 ns) sum to 4.66 ns with 5% derate,
 about 80 ps of margin with no tree at all. A flow-built tree of 1 ns would miss by almost 1 ns.
 The 260 ps setup uncertainty of ``tck`` comes on top, so these figures alone miss by about 180 ps.
-As built, with the flops and their own inverter beside the pad and the clock pads timed at the
-pin, the path took 0.949 ns for the pad and inverter, 0.469 ns for the flop and 3.386 ns for the
-pad into 3 pF, and missed by 2 ps after routing (run r09). Closing it is open.
+Run r09 built the flops as scan flops with an ``inv_2``, 156 um from the ``tck`` pad, and missed by
+2 ps after routing. The TDO flops are in no chain, so they are now the plain ``sg13g2_dfrbpq_2``,
+85 ps faster from clock to output at this load, the branch inverter is an ``inv_4``, and the
+``tck`` and ``tdo`` pads abut. Run r12 meets the path with 108 ps to spare after routing.
 
 Status pins
 ~~~~~~~~~~~

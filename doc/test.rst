@@ -111,8 +111,15 @@ tie cell (``rtl/cells/scan_tail.sv``), so that synthesis keeps the test multiple
   flop, or from the flops behind one test clock multiplexer to those behind another; the falling
   edge flops of the sounding transmitter sit together inside one chain.
 
-The figures are those of the stitch of the RTL with the tie cells, on a private placement of the
-flow at commit 500bc72; the stitched chains have not yet been through the clock tree and routing.
+The figures are those of run r12, whose stitched chains went through the clock tree and routing.
+The TDO flops became plain flops there (``sg13g2_dfrbpq_2``), since they shift no scan data.
+
+The head of a chain that starts behind the sample domain's test clock multiplexer is clocked about
+1.9 ns after ``clk`` reaches its pad, through that multiplexer and a gated tree, while its scan
+input comes straight from an ``sb_data`` pad. Hold on those paths in shift mode is repaired by the
+ECO's test pass with delay cells; in run r12 two of them still miss by up to 0.12 ns at the fast
+corner. A lockup latch at such a chain head would remove the dependence on the tree's insertion
+delay.
 The scan shift simulation (``make scan-shift``) loads SCAN_MODE through the TAP with ``rst_n``
 low, shifts a 0011 pattern through all eight chains and, through ``tdi`` and ``tdo`` at the same
 time, through the boundary-scan register, and checks that each delivers the pattern after exactly

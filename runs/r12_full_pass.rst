@@ -131,3 +131,80 @@ delay line on the scan input of about 2 ns. Neither is in this run.
 
 Final database: 61,753 cells, 1,128,475 um2, utilisation 51.2%, 0 router violations, and no net
 breaking the antenna rule by the router's check after the hold pass's antenna repair.
+
+GDS and hand-off
+----------------
+
+While the Activ fill was being built on the GDS of r09, its seal ring turned out to stand 90
+degrees round, through the east pad ring and core: the kit's ``sealring.py`` documents its width
+as the x size but gives it to the ring cell's upright side. ``gds.py`` now passes the sizes
+crossed. ``activ_fill.py`` adds Activ and GatPoly in 5 um tiles after the kit's metal fill::
+
+    activ_fill: Activ density 31.81% -> 39.04% (AFil.g 35% to AFil.g1 55%)
+    activ_fill: GatPoly density 13.55% -> 18.55% (GFil.g 15%)
+
+``make -C flow handoff`` wrote the GDS, LEF, slow and fast Liberty (one corner a session),
+netlist, SPEF and SDC to ``build/flow/handoff``.
+
+Sign-off
+--------
+
+``signoff run signoff/spirula.toml -j 13 --record`` on the final database and GDS, five modes at
+the three locked corners. It ran for more than 70 minutes, and the kit's DRC deck with its extra
+rules had not finished when the session had to end, so the run has no verdict and wrote no
+report; the lines below are from its log.
+
+============== ====== ==========================================================================
+check          result figure or first miss
+============== ====== ==========================================================================
+lock, design   pass
+size           pass
+bench          pass   13 of 13 items
+coverage       pass   3 of 3 items
+mutants        pass   27 of 30, 18 of 20 in control
+gatesim        open   every run fails from random start seed 2 at time 0 (``sd_valid high during
+                      reset or MBIST``), on both netlists; the 48 other starts pass
+equiv          pass
+rtl            open   107 registers differ in random runs; 322 registers and 596 macro inputs
+                      (A_BIST_DIN, A_BIST_EN) unmatched
+structure      pass
+crossings      pass
+placement      pass   utilisation 51.17% (``--only placement`` on the same database)
+macros, grid   pass
+routing        pass   no marker, open or short; nothing above TopMetal1
+antenna        pass
+power          pass
+ir             pass   0.14% on VDD (1.70 mV) and VSS (1.66 mV)
+lvs            pass   28 items and the stale pending row
+drc            --     not finished
+corners        pass
+parasitics     pass
+slack          open   setup -1.900 ns in func, mbist, bscan at slow_1p08V_125C (25 endpoints);
+                      hold -0.120 ns in shift and capture at fast_1p32V_m40C (2 endpoints)
+clocks         open   28 clock pins over 150 ps at typ_1p20V_25C, worst 344 ps
+electrical     open   68 pins over slew at slow_1p08V_125C (2.953 ns against 2.507); up to 54
+                      drivers over 300 fF
+sdc            open   the four capture-mode items that the locked limits do not know
+constrained    pass
+exceptions     pass   the multicycle of ``trig_done`` and ``stat_fault`` rests on the bench's
+                      assertion
+============== ====== ==========================================================================
+
+The checks that show ``fail`` in the log under an otherwise passing check (structure, antenna,
+grid, equiv, parasitics, crossings, corners, exceptions, constrained, routing, power, ir, lvs)
+failed only on stale rows of ``signoff/pending``, which are now removed.
+
+Setup at sign-off is 0.48 ns worse than in the flow's own timing, because sign-off times the slow
+corner at maximum RC (1.12 times the extracted capacitance), on the same angle solver path.
+
+The gate-level failure is at time 0. With a random start the ``sd_valid`` and ``sd_clk`` flops can
+start at 1, and the two-state simulator applies an asynchronous reset only on an edge of
+``rst_n``, which is already low. The pin checker then sees ``sd_valid`` high at the first
+``sd_clk`` edge during reset. The same runs pass from the other starts, so the MBIST and TAP runs
+pass on the final netlist from seeds 1 and 3 and from all ones.
+
+Own checks on this run: ``tests/layout/current_density.py`` on the run's ``ir`` reports, worst
+21.18% of the DC limit (Via1 to Via4, each via row taken as one cut) against 56%, pass, and FAIL
+at 105.9% with every current scaled by five; ``tests/layout/utilisation.py`` 51.17% against 52%,
+pass, and FAIL on the spoiled figure; ``make scan-shift`` pass on the r12 stitch, and both
+spoiled copies fail; ``make reset-x`` pass, and the copy without the ``sd_valid`` reset fails.
