@@ -187,7 +187,9 @@ both lanes.
 The south half holds the echo and phase-history macros around the phase engine and angle
 solver. Row C on the core's south edge holds ``u_echo0``, ``u_echo1`` and ``u_hist0`` in MX with
 pins facing north, and row D above it ``u_echo2``, ``u_echo3`` and ``u_hist1`` in R0 with pins
-facing south, with the engines in the channel between. Rows C and D leave the south-west corner
+facing south, with the engines in the channel between. The channel is 430 um high, which gives
+the phase engine and angle solver (about 365,000 um2 after growth) some 40% of its area. Rows C
+and D leave the south-west corner
 free for the sample receiver and parser, next to the sample pads, and the south-east corner for
 the sounding transmitter, next to the sounding pads. The TAP and boundary-scan logic follow the
 pads around the periphery.
@@ -239,7 +241,9 @@ to Metal3 but only part of Metal4, and their Metal4 supply pins and the Metal5 s
 them leave no room for signal wires, so global routing puts obstructions on Metal4, Metal5 and
 TopMetal1 over every macro. Signals go round the macro rows, through the 60 um channels between
 the macros of a row or past their ends. A net between logic on the two sides of a row can then be
-a millimetre long, which the placer does not see.
+a millimetre long, which the placer does not see. In run r12, with a channel of 280 um and no
+region, most of the angle solver was placed above row D, and its paths to the phase engine and
+the history macros missed setup by 1.4 ns on such detours.
 
 The SRAM abstracts carry no antenna figures, so the router's antenna check passes nets that break
 the rule in the GDS. Before global routing each macro input pin, and each gate that a macro output

@@ -75,7 +75,10 @@ Checks in every run
   three-cycle pulse, which was tried on a stand-in for the chip.
 - From 16 cycles after reset, no output is unknown, and ``tdo`` is driven whenever the TAP is in
   Shift-IR or Shift-DR.
-- ``sd_valid`` is low while ``rst_n`` is low and while MBIST runs.
+- ``sd_valid`` is low while ``rst_n`` is low and while MBIST runs. The check starts once
+  ``rst_n`` has been seen low on two ``clk`` edges. A gate-level run from a random start can hold
+  ``rst_n`` low from time 0, and its two-state flops then take the reset only at their first clock
+  edge, so before that the pins show the random start and not the design.
 - ``sd_clk`` runs out of reset with a period of four ``clk`` cycles and a 50% duty cycle, and
   ``sd_data`` and ``sd_valid`` change only in the time step of a falling edge of ``sd_clk``.
 - The IR capture value is 0101 on every instruction load.

@@ -88,14 +88,25 @@ module tb_pin_checks (
     sd_clk_last = sd_clk;
   end
 
+  // A gate-level run from a random start can hold rst_n low from time 0, and its two-state flop
+  // models then take the reset only at their first clock edge. The bus rules below wait until
+  // rst_n has been seen low on two clk edges, and hold from then on.
+  int reset_edges = 0;
+  wire reset_acted = reset_edges >= 2;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && reset_edges < 2)
+      reset_edges++;
+  end
+
   // no sounding byte in reset or while MBIST runs
   always @(posedge sd_clk) begin
-    if (!pins_from_bsr && sd_valid === 1'b1 && (!rst_n || bist_running))
+    if (reset_acted && !pins_from_bsr && sd_valid === 1'b1 && (!rst_n || bist_running))
       fail("sd_valid high during reset or MBIST");
   end
 
   always @(posedge clk) begin
-    if (!pins_from_bsr && !rst_n && sd_valid !== 1'b0)
+    if (reset_acted && !pins_from_bsr && !rst_n && sd_valid !== 1'b0)
       fail("sd_valid not low in reset");
   end
 

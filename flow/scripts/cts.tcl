@@ -17,6 +17,33 @@ set dbu [$block getDbUnitsPerMicron]
 # at the core's east edge in front of the tdo pad.
 set tdo_pad [$block findInst u_pad_tdo]
 set tck_pad [$block findInst u_pad_tck]
+# Buffers that placement put between a TDO flop and the pad go, since the flop moves beside the pad.
+set removed 0
+foreach pin {c2p c2p_en} {
+  set net [[$tdo_pad findITerm $pin] getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getInst] ne $tdo_pad} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set source [[$driver findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $source
+    incr removed
+  }
+}
+puts "cts: $removed buffers taken out between the TDO flops and the tdo pad"
+
 set tdo_flops {}
 foreach pin {c2p c2p_en} {
   foreach iterm [[[$tdo_pad findITerm $pin] getNet] getITerms] {

@@ -56,7 +56,7 @@ if {$pass eq "setup"} {
   regexp {"setup_wns_ns": (-?[0-9.]+)} $figures found setup
   regexp {"clk": (-?[0-9.]+)} $figures found clock
   puts "eco: slow corner, setup WNS $setup ns (clk $clock ns)"
-  set repair_setup [expr {$clock < 0}]
+  set repair_setup [expr {$clock < $::env(ECO_SETUP_MARGIN)}]
   eco_worst setup max
 
   # Timing repair at global route can take buffers off a net and leave its driver over the
@@ -67,8 +67,44 @@ if {$pass eq "setup"} {
   close $handle
   puts "eco: $electrical pins over their slew, capacitance or fanout limit"
 
-  if {($repair_setup || $electrical > 0) && $::env(ECO_REPAIR)} {
+  # Clock nets with slow edges
+  # The tree builder can put a buffer on the far side of a macro row from its sinks, and the wire
+  # round the row then slows the edge: 344 ps at the typical corner on u_phase_eng.pair[2] in run
+  # r12, against sign-off's 150 ps. Each clock net with a sink slower than ECO_CLOCK_SLEW at the
+  # slow corner gets a strong buffer at the centre of its sinks.
+  set slow_clock_nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+      set name [get_full_name [get_nets -of_objects $pin]]
+      if {[[sta::sta_to_db_net [get_nets $name]] isDoNotTouch]} continue
+      if {[lsearch -exact $slow_clock_nets $name] < 0} {
+        lappend slow_clock_nets $name
+      }
+    }
+  }
+  puts "eco: [llength $slow_clock_nets] clock nets with a sink slower than $::env(ECO_CLOCK_SLEW) ns"
+  set repair_clock [expr {[llength $slow_clock_nets] > 0}]
+
+  if {($repair_setup || $electrical > 0 || $repair_clock) && $::env(ECO_REPAIR)} {
     eco_snapshot
+    set dbu [$block getDbUnitsPerMicron]
+    set index 0
+    foreach name $slow_clock_nets {
+      set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
+      set x_sum 0.0
+      set y_sum 0.0
+      foreach load $loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+      }
+      set count [llength $loads]
+      insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -net $name -load_pins $loads \
+        -location [list [expr {$x_sum / $count / $dbu}] [expr {$y_sum / $count / $dbu}]] \
+        -buffer_name eco_clock_$index -net_name eco_clock_${index}_net
+      incr index
+    }
+    puts "eco: $index clock nets buffered at their sinks"
     # The test controls are lifted from case analysis for repair_design, as at global route.
     # Weak gates that drive the long detours round the macros reach 3 ns of slew, within
     # Liberty's limit, and repair_timing could not rebuffer them on extracted parasitics
@@ -78,7 +114,8 @@ if {$pass eq "setup"} {
       unset_case_analysis $pin
     }
     set_max_transition $::env(ECO_MAX_SLEW) [current_design]
-    repair_design
+    # Sign-off's maximum RC adds about 11% to the extracted capacitance.
+    repair_design -cap_margin $::env(ECO_CAP_MARGIN)
     read_sdc $::env(FUNC_SDC)
     set_propagated_clock [all_clocks]
     puts [format "eco: setup WNS %.3f ns after repair_design" [expr {[sta::worst_slack_cmd max] * 1e9}]]
@@ -97,7 +134,6 @@ if {$pass eq "setup"} {
         }
       }
     }
-    set dbu [$block getDbUnitsPerMicron]
     set index 0
     foreach name $drivers {
       set pin [get_pins $name]
@@ -126,7 +162,7 @@ if {$pass eq "setup"} {
     read_spef -corner slow $build/eco_setup.spef
     puts [format "eco: setup WNS %.3f ns extracted" [expr {[sta::worst_slack_cmd max] * 1e9}]]
     eco_worst setup max
-  } elseif {$repair_setup || $electrical > 0} {
+  } elseif {$repair_setup || $electrical > 0 || $repair_clock} {
     puts "eco: repair turned off (ECO_REPAIR 0); it would run repair_design for $electrical\
       violations and setup repair $repair_setup"
     file delete $build/eco_setup.spef
@@ -137,6 +173,10 @@ if {$pass eq "setup"} {
     write_db $build/eco_setup.odb
   }
 } elseif {$pass eq "test"} {
+  # Sign-off found 0.14 ns less hold than this pass on the paths from the scan input pads to the
+  # chain heads (run r12), which take their clock through the sample domain's test clock mux.
+  # Those paths are repaired against inputs that come ECO_TEST_INPUT_MARGIN earlier.
+  set_input_delay -clock clk -min -$::env(ECO_TEST_INPUT_MARGIN) [get_ports {sb_data[*]}]
   set repair_hold 0
   foreach corner $::sta_corners {
     set hold [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]

@@ -270,7 +270,7 @@ foreach row [list $row_a $row_b $row_c $row_d] {
 # The sample receiver and parser keep to the south-west corner by the sample pads, and the
 # sounding transmitter to the south-east corner. Only flops carry their unit's name after
 # synthesis, so the regions hold the flops and the logic between them follows.
-proc corner_region {name units x0 y0 x1 y1} {
+proc unit_region {name units x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
@@ -293,10 +293,21 @@ set south_top [expr {[[[find_macro u_echo2] getBBox] yMax] / double($dbu) + $hal
 set west_edge [expr {[[[find_macro u_echo0] getBBox] xMin] / double($dbu) - $halo}]
 set east_edge [expr {[[[find_macro u_hist0] getBBox] xMax] / double($dbu) + $halo}]
 if {$::env(FLOOR_SOUTH_WEST_UNITS) ne ""} {
-  corner_region south_west $::env(FLOOR_SOUTH_WEST_UNITS) $core_x0 $core_y0 $west_edge $south_top
+  unit_region south_west $::env(FLOOR_SOUTH_WEST_UNITS) $core_x0 $core_y0 $west_edge $south_top
 }
 if {$::env(FLOOR_SOUTH_EAST_UNITS) ne ""} {
-  corner_region south_east $::env(FLOOR_SOUTH_EAST_UNITS) $east_edge $core_y0 $core_x1 $south_top
+  unit_region south_east $::env(FLOOR_SOUTH_EAST_UNITS) $east_edge $core_y0 $core_x1 $south_top
+}
+
+# The engines keep to the channel between rows C and D, which both rows' pins face. Left free,
+# the placer drew most of the angle solver above row D, and its paths to the phase engine and
+# the history macros then went round the row (run r12).
+if {$::env(FLOOR_ENGINE_UNITS) ne ""} {
+  set channel_x0 [expr {$::env(FLOOR_SOUTH_WEST_UNITS) eq "" ? $core_x0 : $west_edge}]
+  set channel_x1 [expr {$::env(FLOOR_SOUTH_EAST_UNITS) eq "" ? $core_x1 : $east_edge}]
+  set channel_y0 [expr {[[[find_macro u_echo0] getBBox] yMax] / double($dbu) + $halo}]
+  set channel_y1 [expr {[[[find_macro u_echo2] getBBox] yMin] / double($dbu) - $halo}]
+  unit_region engines $::env(FLOOR_ENGINE_UNITS) $channel_x0 $channel_y0 $channel_x1 $channel_y1
 }
 
 write_db $build/floorplan.odb

@@ -22,11 +22,26 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation 2 [get_lib_pins */$tie]
 }
 
+# Nets of very high fanout (the reset and scan enable trees) sit out the placer's own buffering
+# and are buffered by repair_design afterwards. Its buffering stopped on the reset net with
+# RSZ-2008 (wire step options empty) once the engines had their region.
+set held_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] > $::env(PLACE_HELD_FANOUT) && ![$net isDoNotTouch]} {
+    lappend held_nets [$net getName]
+    $net setDoNotTouch 1
+  }
+}
+puts "place: [llength $held_nets] nets over $::env(PLACE_HELD_FANOUT) pins held during global placement"
+
 set placement_args [list -density $::env(PLACE_DENSITY)]
 if {$::env(PLACE_TIMING_DRIVEN)} {
   lappend placement_args -timing_driven
 }
 global_placement {*}$placement_args
+foreach name $held_nets {
+  [[ord::get_db_block] findNet $name] setDoNotTouch 0
+}
 
 estimate_parasitics -placement
 repair_design

@@ -30,7 +30,9 @@ foreach net $::env(SYNTH_KEEP_NETS) {
 }
 
 # generic synthesis
-synth -top $::env(SYNTH_TOP) -flatten -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# State machines keep the RTL's encoding, since the sign-off comparison with the RTL pairs
+# registers by name and found no partner for a re-encoded MBIST state register.
+synth -top $::env(SYNTH_TOP) -flatten -nofsm -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 opt -purge
