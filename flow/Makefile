@@ -146,7 +146,7 @@ eco: route timing-route
 
 gds: eco
 	@$(STAGE) gds --prefixes GDS_ \
-	  --inputs $(BUILD)/final.def $(SCRIPTS)/gds.py $(SCRIPTS)/activ_fill.py \
+	  --inputs $(BUILD)/final.def $(SCRIPTS)/gds.py $(SCRIPTS)/fill_layout.py $(SCRIPTS)/metal_fill.py $(SCRIPTS)/activ_fill.py \
 	  --outputs $(BUILD)/final.gds \
 	  -- $(PYTHON_EXE) $(SCRIPTS)/gds.py $(BUILD)/final.def $(BUILD)/final.gds $(SYNTH_TOP)
 

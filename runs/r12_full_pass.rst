@@ -150,9 +150,13 @@ Sign-off
 --------
 
 ``signoff run signoff/spirula.toml -j 13 --record`` on the final database and GDS, five modes at
-the three locked corners. It ran for more than 70 minutes, and the kit's DRC deck with its extra
-rules had not finished when the session had to end, so the run has no verdict and wrote no
-report; the lines below are from its log.
+the three locked corners, was started twice. The first run was left when the session had to end,
+with the kit's DRC deck and its extra rules still running. The second (``-j 10 --record``, on the
+same database and GDS, with the repository at 85f98e4 and the two stale rows for goals and record
+taken out) finished after 3 h 16 min, most of it in DRC (11,780 s), and wrote ``runs/signoff.csv``::
+
+    SIGNOFF OPEN spirula (not signed off): 22 passed; open: gatesim, rtl, drc, slack, clocks,
+    electrical, sdc; not applicable: frozen, rebuilt, levels, faults, record
 
 ============== ====== ==========================================================================
 check          result figure or first miss
@@ -160,39 +164,57 @@ check          result figure or first miss
 lock, design   pass
 size           pass
 bench          pass   13 of 13 items
-coverage       pass   3 of 3 items
+coverage       pass   97.3% of lines (1,901 of 1,953), 93.9% of branches (728 of 775)
 mutants        pass   27 of 30, 18 of 20 in control
 gatesim        open   every run fails from random start seed 2 at time 0 (``sd_valid high during
                       reset or MBIST``), on both netlists; the 48 other starts pass
 equiv          pass
-rtl            open   107 registers differ in random runs; 322 registers and 596 macro inputs
-                      (A_BIST_DIN, A_BIST_EN) unmatched
+rtl            open   429 of 9,349 registers and 596 of 2,730 macro inputs (A_BIST_DIN, A_BIST_EN)
+                      differ from the RTL; ``u_mbist.state[3:6]`` have no partner
 structure      pass
 crossings      pass
-placement      pass   utilisation 51.17% (``--only placement`` on the same database)
+placement      pass   utilisation 51.17%
 macros, grid   pass
 routing        pass   no marker, open or short; nothing above TopMetal1
 antenna        pass
-power          pass
+power          pass   39.98 mW at typ_1p20V_25C over the sustained window of the workload
 ir             pass   0.14% on VDD (1.70 mV) and VSS (1.66 mV)
-lvs            pass   28 items and the stale pending row
-drc            --     not finished
+lvs            pass   28 items
+drc            open   3 of 14 items pass; see below
 corners        pass
 parasitics     pass
 slack          open   setup -1.900 ns in func, mbist, bscan at slow_1p08V_125C (25 endpoints);
                       hold -0.120 ns in shift and capture at fast_1p32V_m40C (2 endpoints)
 clocks         open   28 clock pins over 150 ps at typ_1p20V_25C, worst 344 ps
 electrical     open   68 pins over slew at slow_1p08V_125C (2.953 ns against 2.507); up to 54
-                      drivers over 300 fF
+                      drivers over 300 fF; ``u_dl0`` A_DIN[50] at 0.543 ns against 0.476 (typical)
 sdc            open   the four capture-mode items that the locked limits do not know
 constrained    pass
 exceptions     pass   the multicycle of ``trig_done`` and ``stat_fault`` rests on the bench's
                       assertion
+goals          pass   bench_lane_cycles 1,024 (at most 1,024)
 ============== ====== ==========================================================================
 
-The checks that show ``fail`` in the log under an otherwise passing check (structure, antenna,
-grid, equiv, parasitics, crossings, corners, exceptions, constrained, routing, power, ir, lvs)
-failed only on stale rows of ``signoff/pending``, which are now removed.
+DRC found markers in two places, and the 876 markers where a bond pad meets its I/O cell
+(Pad.fR) are noted by sign-off and not counted:
+
+================= ======= ===================================================================
+rule              markers where and why
+================= ======= ===================================================================
+M1Fil.h-M5Fil.h   46      800 um windows over the core below 25% of metal and fill (Metal1 2,
+                          Metal2 13, Metal3 9, Metal4 8, Metal5 14): the kit's fill leaves the
+                          cell rows and channels short
+M2.j              1       Metal2 over the whole chip at 34.98%, against 35%
+Slt.c.TM1/TM2     2 + 5   the straps from the ring to the core supply pads, up to 65 um wide
+                          without slits
+TM2.b             3       notches where a pad strap ends within 2 um of a core stripe
+TV2.a, TV2.b      366,    the pad straps' TopVia2 arrays, dropped on places where the grid's own
+                  1,327   via arrays already stand
+================= ======= ===================================================================
+
+In the first run, the checks that showed ``fail`` under an otherwise passing check (structure,
+antenna, grid, equiv, parasitics, crossings, corners, exceptions, constrained, routing, power, ir,
+lvs) failed only on stale rows of ``signoff/pending``; the second run found no stale row.
 
 Setup at sign-off is 0.48 ns worse than in the flow's own timing, because sign-off times the slow
 corner at maximum RC (1.12 times the extracted capacitance), on the same angle solver path.

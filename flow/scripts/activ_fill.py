@@ -1,31 +1,12 @@
 #!/usr/bin/env python3
 """Add Activ and GatPoly fill to a sealed, metal-filled chip GDS."""
-import sys
-import time
-
 import klayout.db as db
 
-source, target, top_name = sys.argv[1:4]
-start = time.time()
+from fill_layout import FillLayout
 
-
-def step(message):
-    print(f"activ_fill: {time.time() - start:6.1f} s  {message}", flush=True)
-
-
-layout = db.Layout()
-layout.read(source)
-top = layout.cell(top_name)
-dbu = layout.dbu
-step(f"read {source}")
-
-
-def units(microns):
-    return int(round(microns / dbu))
-
-
-def find(number, datatype):
-    return layout.find_layer(number, datatype)
+chip_gds = FillLayout("activ_fill")
+source, target, layout, top, dbu = chip_gds.source, chip_gds.target, chip_gds.layout, chip_gds.top, chip_gds.dbu
+step, units, find = chip_gds.step, chip_gds.units, chip_gds.find
 
 
 # chip area as the density deck takes it

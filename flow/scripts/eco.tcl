@@ -129,6 +129,9 @@ if {$pass eq "setup"} {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $::env(ECO_MAX_SLEW)} continue
+        # pads and the nets to them stay as they are
+        if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} continue
+        if {![[[$db_pin getInst] getMaster] isCore] || [[$db_pin getNet] isDoNotTouch]} continue
         if {[lsearch -exact $drivers [get_full_name $pin]] < 0} {
           lappend drivers [get_full_name $pin]
         }
@@ -155,7 +158,7 @@ if {$pass eq "setup"} {
     }
     puts [format "eco: setup WNS %.3f ns after repair_timing, estimated" [expr {[sta::worst_slack_cmd max] * 1e9}]]
     detailed_placement
-    eco_reroute eco_setup
+    eco_reroute eco_setup $reports/route_drc.rpt
     write_db $build/eco_setup.odb
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     write_spef $build/eco_setup.spef
@@ -192,7 +195,7 @@ if {$pass eq "setup"} {
     unset_dont_use [get_lib_cells */sg13g2_dlygate*]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     detailed_placement
-    eco_reroute eco_test
+    eco_reroute eco_test $reports/eco_setup_drc.rpt
     write_db $build/eco_test.odb
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     write_spef $build/eco_test.spef
@@ -216,7 +219,7 @@ if {$pass eq "setup"} {
     unset_dont_use [get_lib_cells */sg13g2_dlygate*]
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
     detailed_placement
-    eco_reroute eco_hold
+    eco_reroute eco_hold $reports/${hold_input}_drc.rpt
   } elseif {$repair_hold} {
     puts "eco: repair turned off (ECO_REPAIR 0); hold repair would run"
   } else {

@@ -15,10 +15,29 @@ proc eco_snapshot {} {
   global_route -start_incremental
 }
 
-proc eco_reroute {name} {
+proc eco_reroute {name {drc_report ""}} {
   set block [ord::get_db_block]
   set reports $::env(BUILD)/reports
   set touched {}
+
+  # Nets that the previous detailed route left with a violation are routed again too. In run
+  # r13 a clock net crossed a macro on Metal4 and left four shorts.
+  set flagged {}
+  if {$drc_report ne "" && [file exists $drc_report]} {
+    set handle [open $drc_report]
+    foreach {found net_name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+      if {$net_name ni {VDD VSS} && [lsearch -exact $flagged $net_name] < 0} {
+        lappend flagged $net_name
+      }
+    }
+    close $handle
+  }
+  foreach net_name $flagged {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched $net
+    }
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set net_name [$net getName]
@@ -34,7 +53,7 @@ proc eco_reroute {name} {
         }
       }
     }
-    if {$changed} {
+    if {$changed && [lsearch -exact $flagged $net_name] < 0} {
       lappend touched $net
     }
   }

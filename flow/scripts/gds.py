@@ -78,12 +78,16 @@ subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "s
                env=environment, check=True)
 
 # The kit's Activ and GatPoly fill does not finish on a die of this size, so the kit's filler
-# fills only the metals, and activ_fill.py adds Activ and GatPoly in tiles.
+# fills only the metals, and activ_fill.py adds Activ and GatPoly in tiles. The kit's metal fill
+# leaves the standard-cell rows and the routing channels short of the 25% that MFil.h asks of
+# every 800 um window, so metal_fill.py tops it up there.
 metal_filled = output.replace(".gds", "_metal_fill.gds")
 options = [item for flag in os.environ.get("GDS_FILL_SKIP", "").split() for item in ("-rd", flag)]
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", os.path.join(scripts, "filler.py"),
                 "-rd", f"output_file={metal_filled}", *options, sealed],
                env=environment, check=True)
-subprocess.run([sys.executable, os.path.join(os.path.dirname(os.path.abspath(__file__)), "activ_fill.py"),
-                metal_filled, output, top], check=True)
+here = os.path.dirname(os.path.abspath(__file__))
+topped = output.replace(".gds", "_metal_topped.gds")
+subprocess.run([sys.executable, os.path.join(here, "metal_fill.py"), metal_filled, topped, top], check=True)
+subprocess.run([sys.executable, os.path.join(here, "activ_fill.py"), topped, output, top], check=True)
 print(f"gds: {output}")
