@@ -44,12 +44,19 @@ if stage != "place" and stage != "cts" and os.path.exists(log):
     if totals:
         overflow = totals[-1]
 
-# violations of the last detailed route
+# violations of the last detailed route, which is the ECO's last one where it routed again
 drc = figures.get("drc", "")
 routed = os.path.join(reports, "route_timing.json")
 if drc == "" and stage == "final" and os.path.exists(routed):
     with open(routed) as handle:
         drc = json.load(handle).get("drc", "")
+    for name_of_pass in ("eco_setup", "eco_test", "eco"):
+        path = os.path.join(build, "logs", f"{name_of_pass}.log")
+        if os.path.exists(path):
+            with open(path) as handle:
+                found = re.findall(r"^\w+: (\d+) violations after routing$", handle.read(), re.MULTILINE)
+            if found:
+                drc = int(found[-1])
 
 row = {
     "run": name,

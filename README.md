@@ -9,56 +9,57 @@ range cell by vernier against the previous ping's phase history, and sends binne
 macros and an IEEE 1149.1 TAP with boundary scan, memory BIST and scan access through the bus
 pads.
 
-![routed chip, r12](doc/images/spirula_routed_r12.png)
+![routed chip, r13](doc/images/spirula_routed_r13.png)
 
-*The routed chip of run r12: pad ring with bond pads, the delay-line and replica rows at the top
-with the compression lane between them, the echo and phase-history rows at the bottom with the
-back end between and above them.*
+*The routed chip of run r13: pad ring with bond pads, the delay-line and replica rows at the top with the compression lane between them, the echo and phase-history rows at the bottom with the engines in the 430 um channel between them, and the binner above row D.*
 
 ## State
 
 The RTL, the reference model, the testbench and the whole flow run on the full chip, and CI holds
-the part up to placement. Run r12 took the current RTL through every stage to a sealed and filled
-GDS with the hand-off views, and the whole sign-off run was started on it. Every check of that run
-finished within the session except DRC, whose deck was still running, and the goals and record
-that the run judges last. The design is **not signed off**: the routed chip misses setup at the
-slow corner by 1.90 ns (1.42 ns in the flow's own timing) on nets that detour round a macro row,
-and every other miss stands in `signoff/pending` with its figure.
+the part up to placement. The design is **not signed off**.
 
-The RTL is frozen at commit 27f4cf2, the RTL of run r12. A later RTL change needs a reason from a
-report, a review or a failing test.
+The last whole sign-off run (`signoff run signoff/spirula.toml -j 10 --record`) was made on run
+r12 and ended `SIGNOFF OPEN`: 22 checks pass, and gatesim, rtl, drc, slack, clocks, electrical and
+sdc are open, every miss a row of `signoff/pending` with its figure. Run r13 then took the same
+RTL through the flow of commits 20e1f7f and d9a1920 (a taller engine channel, synthesis without
+FSM recoding, a clock-slew and margin ECO, a bench that waits for reset to act, and the
+window-by-window metal fill). Checked by `signoff run --only` (every check but mutants, DRC and LVS), r13 meets hold in every mode and corner, passes the gate-level runs and the RTL comparison, and misses setup at the slow corner by 0.956 ns (from 1.900 ns) and recovery by 0.449 ns; clock slew, electrical limits and the capture mode's constraint items are still open. No whole run has been made on r13.
+
+The RTL is frozen at commit 27f4cf2, the RTL of runs r12 and r13. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from run r12 (RTL of 27f4cf2, flow of commit 08f8298) and from the whole sign-off
-run on its database (`signoff run signoff/spirula.toml -j 13 --record`, summarised in
-`runs/r12_full_pass.rst`), unless a row says otherwise.
+The r12 column is the whole sign-off run on r12 (database and GDS of run r12, repository at
+85f98e4), summarised in `runs/r12_full_pass.rst`. The r13 column is the flow's own figures and
+`signoff run --only` with every check but mutants, drc and lvs on the r13 database
+(`runs/r13_engine_channel.rst`); mutants come from CI's clone, and DRC and LVS were not run on r13.
 
-| target | requirement | result | source |
+| target | requirement | r12, whole sign-off run | r13 |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.680 ns) at slow_1p08V_125C, 5% OCV, 260 ps | **missed**: setup -1.416 ns, TNS -8.651 ns in func at the slow corner on the angle solver's detours round row D; +2.690 ns at the fast corner | `make -C flow timing-final`, r12 |
-| hold | every mode, every corner | func met: +0.047 ns slow, +0.021 ns fast; sign-off: met in func, mbist and bscan; shift and capture miss by 0.120 ns at the fast corner on two scan-input paths | r12, sign-off run |
-| TDO | 45 ns each way against `tck`, 3 pF | +0.108 ns at the slow corner (plain flop beside abutting `tck` and `tdo` pads) | r12 |
-| sounding outputs | 13.9 ns into 10 pF against `sd_clk` | +2.057 ns (`sd_clk` group, slow corner) | r12 |
-| timing, all modes | func, mbist, shift, bscan, capture at slow, typical and fast | sign-off: setup -1.900 ns at the slow corner in func, mbist and bscan (maximum RC, 25 endpoints); shift and capture meet setup and miss hold as above | sign-off run |
-| routing | no router violation, no antenna violation | 0 router violations, 0 antenna nets by the router's check; sign-off: pass (no marker, open or short, nothing above TopMetal1); antenna pass | r12, sign-off run |
-| DRC, LVS | the kit's decks find nothing | LVS pass (every pin and port on its net; the SRAMs, pads and bond pads as black boxes); DRC not finished: the kit's deck with its extra rules ran for over an hour on this die and the session ended first | sign-off run |
-| static IR drop | under 2% per rail at 1.25 x peak (1.6% at peak) | 0.14% on VDD (1.70 mV) and VSS (1.66 mV), fed at the six pads of each rail; pass | sign-off run |
-| current density | under 70% of the LEF DC limit at 1.25 x peak (56% at peak) | 21.2% of the limit at most (Via1 to Via4, each via row taken as one cut); 15.4% on Metal1; pass, and fails at five times the current | `make layout-checks` |
-| power | at the sustained workload | pass (the workload's activity on 95% of pins, the clock at 8.68 ns) | sign-off run |
-| utilisation | 52% of the routed design | 51.17% (sign-off's figure on the r12 database) | `make layout-checks` |
-| die | 34 south pads set the width | 3,405 x 2,408 um die, 2,685 x 1,682 um core (growth 1.6) | r12 |
-| cells | about 32,000 (ceiling 64,000 in the limits) | 41,769 synthesised without ABC's buffers at LANES = 1, the nearest of one to three lanes; 61,753 routed with scan, tree, repair and 3,316 macro diodes | `runs/lanes.rst`, r12 |
-| lane cycles a sample | at most 1,024 | 1,024 | sign-off run, figure bench_lane_cycles |
-| bench | self-checking, from the specification | 8 of 8 runs pass on the RTL; gate level: the 8 runs pass from two of three random starts and from all ones on both netlists, and fail from seed 2 at time 0 (listed) | sign-off run |
-| coverage | 90% of lines and branches | pass: at least 90% of lines and branches (3 of 3 items) | sign-off run |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%) | `make mutants` on 08f8298 (CI's clone) |
-| scan | eight chains from `sb_data` to `sd_data`, BSR in Shift-DR | 8 chains of 1,059 to 1,060 flops; 0011 shifts through every chain and the BSR | `make scan-shift`, r12 |
-| reset | no control output unknown after reset | 0 unknown of 2,396 samples | `make reset-x` |
-| layers | signals Metal1 to TopMetal1, TopMetal2 for power | pass: no signal above TopMetal1, no supply above TopMetal2 (ports drawn on the bond pads' TopMetal1) | sign-off run |
-| peak-power workload | 256-tap replica over 40 samples | open: one lane takes at most 128 taps; the workload runs the full 128-tap replica | `doc/plan.rst`, Data flow |
+| core clock | 115.2 MHz (8.680 ns) at slow_1p08V_125C, 5% OCV, 260 ps | **missed**: setup -1.900 ns in func, mbist and bscan (maximum RC, 25 endpoints, the angle solver's detours round row D) | **missed**: setup -0.956 ns (49 endpoints, an MBIST collar control net on weak buffers) and recovery -0.449 ns (23 endpoints, the reset tree); flow: -0.327 ns at nominal RC |
+| hold | every mode, every corner | func, mbist, bscan met; shift and capture -0.120 ns at fast_1p32V_m40C (2 scan-input paths) | met in every mode and corner (+0.0002 ns at fast) |
+| TDO | 45 ns each way against `tck`, 3 pF | met (flow: +0.108 ns at the slow corner) | met (flow: +0.108 ns) |
+| clock slew | 150 ps at typ_1p20V_25C | **missed**: 28 pins over, worst 344 ps | **missed**: 4 pins over, worst 263 ps |
+| electrical | Liberty's slew, capacitance and fanout | **missed**: 68 slew pins at slow (2.953 ns against 2.507), up to 54 drivers over 300 fF, one SRAM input over its slew at typical and fast | **missed**: 103 slew pins at slow (3.243 ns against 2.507), 44 drivers over 300 fF, one SRAM address over its slew at typical |
+| RTL against netlist | every register and macro input equal | **missed**: 429 registers and 596 macro inputs differ (MBIST state re-encoded) | pass (FSM encodings kept in synthesis) |
+| gate-level runs | every run on both netlists from three random starts and all ones | **missed**: every run fails from start 2 at time 0, before reset acts; the other starts pass | pass on both netlists from every start (the bench waits for reset to act) |
+| routing | no router violation, no antenna violation, signals up to TopMetal1 | pass | pass (0 router violations, 0 antenna nets after the ECO) |
+| DRC | the kit's decks, extra rules and density included | **missed**: 11 of 14 items; metal density windows (46 markers), Metal2 at 34.98%, slits, a notch and overlapping TopVia2 at the pad straps | not run; the window fill clears the density items on r12's GDS (the kit's density deck then reports nothing); the pad-strap items remain, and the fingered straps that clear them (commit after r13) are not yet through the flow |
+| LVS | every pin and port on its net | pass (SRAMs, pads and bond pads as black boxes) | not run |
+| static IR drop | 1.6% at peak (2% at 1.25 x peak) | 0.14% on VDD (1.70 mV) and VSS (1.66 mV) | 0.13% on VDD (1.55 mV) and VSS (1.53 mV) |
+| current density | 56% of the LEF DC limit at peak | 21.2% (`make layout-checks`) | 16.9% (Metal1), `make layout-checks` |
+| power | at the sustained workload | 39.98 mW at typ_1p20V_25C | 40.69 mW |
+| utilisation | 52% of the routed design | 51.17% | 51.14% |
+| die | 34 south pads set the width | 3,405 x 2,408 um die, 2,685 x 1,682 um core | same |
+| cells | about 32,000 (ceiling 64,000) | 41,769 synthesised without ABC's buffers at LANES = 1; 61,753 routed | 41,802 synthesised; 62,085 routed |
+| lane cycles a sample | at most 1,024 | 1,024 | same RTL |
+| coverage | 90% of lines and branches | 97.3% of lines, 93.9% of branches | same (97.3%, 93.9%) |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (CI's clone of 20e1f7f) |
+| scan | eight chains from `sb_data` to `sd_data`, BSR in Shift-DR | 8 chains of 1,059 to 1,060 flops; 0011 through every chain and the BSR (`make scan-shift`) | 8 chains of 1,058 to 1,059 flops; 0011 through every chain and the BSR |
+| reset | no control output unknown after reset | 0 unknown of 2,396 samples (`make reset-x`) | same RTL |
+| peak-power workload | 256-tap replica | open: one lane takes at most 128 taps; the workload runs the full 128-tap replica | same |
 
-## Building and testing
 ## Building and testing
 
 The project needs the `signoff` command of this machine (the project's sign-off), Yosys with
@@ -97,27 +98,25 @@ The project needs the `signoff` command of this machine (the project's sign-off)
 Closed: the specification and review table, the reference model, the RTL of every unit at full
 size (frozen), the self-checking bench with coverage and mutants passing, constraints by mode, the
 flow from synthesis to a sealed and filled GDS with hand-off views, scan chains with their own
-shift simulation, and a whole sign-off run on the routed chip. Open, each a row of
-`signoff/pending` with its figure:
+shift simulation, a whole sign-off run on the routed chip (r12, `SIGNOFF OPEN`), and on r13 the
+gate-level runs, the RTL comparison and hold in every mode. Open, each a row of `signoff/pending`
+with its figure:
 
-- Setup at the slow corner misses by 1.90 ns (sign-off's maximum RC) on 25 endpoints of the angle
-  solver, whose nets cross macro row D round the macros. Most of the angle solver is placed above
-  the row and about a hundred of its cells below it. The fix is in placement (one region for the
-  angle solver) and is not in run r12. The same nets put 68 pins over Liberty's slew and several
-  drivers over 300 fF.
-- Hold in modes shift and capture misses by 0.12 ns at the fast corner on two paths from a scan
-  input to a chain head behind the sample domain's test clock mux. A lockup latch at such a chain
-  head, or a longer delay line on the scan input, is the fix.
-- 28 clock pins exceed 150 ps of slew at the typical corner.
-- The gate-level runs fail from one of three random starts at time 0 (sd_valid high at the first
-  sd_clk edge while rst_n is low, before the two-state simulation has applied the asynchronous
-  reset), on both netlists. They pass from the other starts.
+- Setup at the slow corner misses by 0.956 ns on r13 (49 endpoints), worst on a control net of the
+  MBIST collars that repair_design buffered at placement with `buf_1` and `buf_2` up to 529 fF,
+  and recovery by 0.449 ns on the reset tree, built of `buf_1` chains after placement. The same
+  trees give 103 pins over Liberty's slew and 44 drivers over 300 fF; why the ECO's repair_design
+  left them is the next thing to read.
+- 4 clock pins exceed 150 ps of slew at the typical corner (263 ps at most), on the angle solver's
+  divider registers above row D.
+- DRC (r12's GDS, whole run): the pad straps of the power grid are wider than 30 um without slits,
+  leave three TopMetal2 notches and drop TopVia2 arrays onto the grid's own. `flow/scripts/pdn.tcl`
+  now draws them as fingers of at most 20 um with their own vias, but that grid has only been
+  checked up to the power-grid stage (the top-metal rules, by a KLayout script of its own), not
+  through the flow. The density items are cleared by the GDS stage's window fill on r12's GDS; DRC
+  and LVS have not been run on r13.
 - Capture mode is timed at its 40 ns clock, but the locked limits name no such mode and hold its
   clock to the functional period, so its four constraint items fail.
-- The kit's DRC deck had not finished on the r12 GDS when the session ended, so DRC is not known.
-- The RTL check leaves 107 registers whose next states differ in random runs and 322 registers and
-  596 macro inputs unmatched, nearly all in the MBIST sequencer's paths; its state register was
-  re-encoded by synthesis, which is the first suspect and is not proved.
 - The requirements' peak-power workload names a 256-tap replica, which needs two lanes; the chip
   is built with one lane, the count nearest 32,000 cells, and its workload runs the full 128-tap
   replica.
