@@ -215,11 +215,16 @@ Metal1                  follow-pins on every row
 Metal5                  straps 2 um wide at 20.16 um across each macro's Metal4 supply pins
 TopMetal1               ring 10 um wide; vertical stripes 4 um wide at 50.4 um
 TopMetal2               ring 10 um wide; horizontal stripes 5 um wide at 50.4 um
-pad straps              one strap from each of the twelve core supply pads to the ring
+pad straps              fingers of at most 20 um, 3 um apart, from each of the twelve core
+                        supply pads to the ring
 ======================  ======================================================================
 
 The pads' supply shapes lie inside the pad cells, so the ring does not reach them by itself; the
 flow draws a strap to each pad and the floorplan check tests that every core supply pad is joined.
+A single strap was up to 65 um wide, which the kit's rules allow only with slits, and its vias
+fell on the grid's own at the ring (run r12), so each strap is now drawn as fingers that keep a
+gap from the ring's other shapes, and a via is left out where it would come within 1.06 um of one
+already there. This grid has not yet been through the flow.
 At the sustained workload the whole sign-off run on r12 found a static drop of 0.14% on each rail
 (1.70 mV on VDD, 1.66 mV on VSS), fed at the six pads of each, and the grid's densest via rows
 carry 21% of the DC limit. The stripe pitch is therefore kept uniform, south half included.
