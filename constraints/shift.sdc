@@ -14,11 +14,9 @@ set_case_analysis 1 [get_ports sb_valid]
 # rst_n reaches every flop through the reset bypass in test mode and is held high while shifting
 set_case_analysis 1 [get_ports rst_n]
 
-# A scan capture (test_mode 1, scan_en 0) is none of the four modes. It leaves untimed the
-# fall and rise of the scan enable from the sb_valid pad to every flop around the capture
-# edge, and the reset bypass from the rst_n pad to every flop. Data paths between flops that
-# are clocked apart in function and share clk in test mode are timed here at 40 ns, setup
-# and hold, because the flops' data checks do not depend on their scan enable.
+# Data paths between flops that are clocked apart in function and share clk in test mode are
+# timed here at 40 ns, setup and hold, because the flops' data checks do not depend on their
+# scan enable. The capture pulse itself is mode capture.
 
 source $sdc_dir/ports.sdc
 

@@ -66,7 +66,7 @@ $(BUILD)/func_clocks.sdc: $(SCRIPTS)/func_clocks.tcl
 
 place: pdn $(FUNC_SDC)
 	@$(STAGE) place --prefixes PLACE_ ROUTE_ --variables FUNC_SDC \
-	  --inputs $(BUILD)/pdn.odb $(SDC_INPUTS) $(SCRIPTS)/place.tcl $(SCRIPTS)/libs.tcl \
+	  --inputs $(BUILD)/pdn.odb $(SDC_INPUTS) $(SCRIPTS)/place.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/libs.tcl \
 	  --outputs $(BUILD)/place.odb \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/place.tcl
 
@@ -82,8 +82,8 @@ timing: place
 
 # scan chains stitched by placement, between place and cts
 stitch: place
-	@$(STAGE) stitch --prefixes SCAN_ --variables FUNC_SDC SYNTH_DONT_USE PLACE_REPAIR_TIMING \
-	  --inputs $(BUILD)/place.odb $(SDC_INPUTS) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/libs.tcl \
+	@$(STAGE) stitch --prefixes SCAN_ PLACE_TREE_ --variables FUNC_SDC SYNTH_DONT_USE PLACE_REPAIR_TIMING \
+	  --inputs $(BUILD)/place.odb $(SDC_INPUTS) $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/libs.tcl \
 	  --outputs $(BUILD)/stitch.odb $(BUILD)/stitch.v $(BUILD)/reports/scan_chains.txt \
 	  -- $(OPENROAD_RUN) $(SCRIPTS)/scan_stitch.tcl
 
@@ -91,7 +91,7 @@ stitch: place
 cts: $(CTS_INPUT)
 	@CTS_INPUT_DB=$(BUILD)/$(CTS_INPUT).odb STA_CORNERS=slow $(STAGE) cts --prefixes CTS_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS STA_CORNERS \
-	  --inputs $(BUILD)/$(CTS_INPUT).odb $(SDC_INPUTS) $(SCRIPTS)/cts.tcl $(LAYOUT_SCRIPTS) \
+	  --inputs $(BUILD)/$(CTS_INPUT).odb $(SDC_INPUTS) $(SCRIPTS)/cts.tcl $(SCRIPTS)/fanout_tree.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/cts_setup.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/cts.tcl
 	@$(STAGE) cts_hold --prefixes CTS_ --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS \
@@ -113,35 +113,35 @@ grt: cts
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/grt_hold.tcl
 
 route: grt
-	@$(STAGE) route --prefixes DRT_ --variables FUNC_SDC ROUTE_SIGNAL_LAYERS \
+	@$(STAGE) route --prefixes DRT_ PEX_ --variables FUNC_SDC ROUTE_SIGNAL_LAYERS \
 	  --inputs $(BUILD)/grt.odb $(SDC_INPUTS) $(SCRIPTS)/route.tcl $(LAYOUT_SCRIPTS) \
-	  --outputs $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/route.spef \
+	  --outputs $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/route.tcl
 
 # final.odb is the routed database after the ECO, which repairs nothing when nothing is left:
 # a setup pass at the slow corner alone, a hold pass of the scan paths under mode shift, then a
 # hold pass at both corners
 eco: route timing-route
-	@ECO_PASS=setup STA_CORNERS=slow $(STAGE) eco_setup --prefixes ECO_ \
+	@ECO_PASS=setup STA_CORNERS=slow $(STAGE) eco_setup --prefixes ECO_ PEX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
 	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS STA_CORNERS \
-	  --inputs $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/reports/route_slow.json \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	  --inputs $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(BUILD)/reports/route_slow.json \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/eco_setup.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
-	@ECO_PASS=test ECO_TEST_SDC=$(dir $(FUNC_SDC))shift.sdc $(STAGE) eco_test --prefixes ECO_ \
+	@ECO_PASS=test ECO_TEST_SDC=$(dir $(FUNC_SDC))shift.sdc $(STAGE) eco_test --prefixes ECO_ PEX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
 	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
-	  --inputs $(BUILD)/eco_setup.odb $(BUILD)/route.spef \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	  --inputs $(BUILD)/eco_setup.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/eco_test.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
-	@ECO_PASS=hold ECO_HOLD_INPUT=eco_test $(STAGE) eco --prefixes ECO_ \
+	@ECO_PASS=hold ECO_HOLD_INPUT=eco_test $(STAGE) eco --prefixes ECO_ PEX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
 	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
-	  --inputs $(BUILD)/eco_test.odb $(BUILD)/route.spef \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
-	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.spef $(BUILD)/final.v \
+	  --inputs $(BUILD)/eco_test.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final_slow.spef $(BUILD)/final_typ.spef $(BUILD)/final_fast.spef $(BUILD)/final.v \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
 
 gds: eco
@@ -153,13 +153,14 @@ gds: eco
 # hand-off views, the Liberty one corner a session
 handoff: eco gds
 	@$(STAGE) handoff --variables FUNC_SDC \
-	  --inputs $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_INPUTS) $(SCRIPTS)/handoff.tcl $(SCRIPTS)/libs.tcl \
+	  --inputs $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_typ.spef $(BUILD)/final_fast.spef \
+	    $(SDC_INPUTS) $(SCRIPTS)/handoff.tcl $(SCRIPTS)/libs.tcl \
 	  --outputs $(BUILD)/handoff/spirula.lef $(BUILD)/handoff/spirula.v $(BUILD)/handoff/spirula.sdc \
-	    $(BUILD)/handoff/spirula.spef \
+	    $(BUILD)/handoff/spirula_slow.spef $(BUILD)/handoff/spirula_typ.spef $(BUILD)/handoff/spirula_fast.spef \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/handoff.tcl
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 	  HANDOFF_CORNER=$$corner $(STAGE) handoff_$$corner --variables FUNC_SDC HANDOFF_CORNER \
-	    --inputs $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_INPUTS) $(SCRIPTS)/handoff_liberty.tcl \
+	    --inputs $(BUILD)/final.odb $(BUILD)/final_$$corner.spef $(SDC_INPUTS) $(SCRIPTS)/handoff_liberty.tcl \
 	    --outputs $(BUILD)/handoff/spirula_$$corner.lib \
 	    -- $(OPENROAD_LAYOUT) $(SCRIPTS)/handoff_liberty.tcl || exit 1; \
 	done
@@ -174,9 +175,9 @@ image-routed: eco
 # timing of a layout database at each corner, one session a corner as sign-off reads it, on
 # extracted parasitics where the stage wrote them (second argument)
 define layout_timing
-	@for corner in slow fast; do \
+	@for corner in slow typ fast; do \
 	  STA_STAGE=$(1) STA_CORNER=$$corner $(STAGE) timing_$(1)_$$corner --variables FUNC_SDC STA_STAGE STA_CORNER \
-	    --inputs $(BUILD)/$(1).odb $(2) $(SDC_INPUTS) $(SCRIPTS)/layout_timing.tcl \
+	    --inputs $(BUILD)/$(1).odb $(if $(2),$(BUILD)/$(1)_$$corner.spef) $(SDC_INPUTS) $(SCRIPTS)/layout_timing.tcl \
 	    --outputs $(BUILD)/reports/$(1)_$$corner.json \
 	    -- $(OPENROAD_LAYOUT) $(SCRIPTS)/layout_timing.tcl || exit 1; \
 	  grep "^$(1)_$$corner:" $(BUILD)/logs/timing_$(1)_$$corner.log; \
@@ -190,10 +191,10 @@ timing-grt: grt
 	$(call layout_timing,grt)
 
 timing-route: route
-	$(call layout_timing,route,$(BUILD)/route.spef)
+	$(call layout_timing,route,extracted)
 
 timing-final: eco
-	$(call layout_timing,final,$(BUILD)/final.spef)
+	$(call layout_timing,final,extracted)
 
 # scan capture (constraints/capture.sdc) on the final database, one corner a session: the flow's
 # own report for repair, which sign-off's timing of mode capture judges
@@ -202,7 +203,7 @@ timing-capture: eco
 	@for corner in slow fast; do \
 	  STA_STAGE=final STA_CORNER=$$corner STA_MODE=capture STA_SDC=$(CAPTURE_SDC) \
 	  $(STAGE) timing_final_capture_$$corner --variables FUNC_SDC STA_STAGE STA_CORNER STA_MODE STA_SDC \
-	    --inputs $(BUILD)/final.odb $(BUILD)/final.spef $(SDC_INPUTS) $(SCRIPTS)/layout_timing.tcl \
+	    --inputs $(BUILD)/final.odb $(BUILD)/final_$$corner.spef $(SDC_INPUTS) $(SCRIPTS)/layout_timing.tcl \
 	    --outputs $(BUILD)/reports/final_capture_$$corner.json \
 	    -- $(OPENROAD_LAYOUT) $(SCRIPTS)/layout_timing.tcl || exit 1; \
 	  grep "^final_capture_$$corner:" $(BUILD)/logs/timing_final_capture_$$corner.log; \

@@ -26,7 +26,7 @@ close $handle
 
 set layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 judge {[dict get $settings FLOOR_UTILISATION] == 52} "utilisation target [dict get $settings FLOOR_UTILISATION]% (52%)"
-judge {[dict get $settings FLOOR_AREA_GROWTH] == 1.6} "core sized from synthesis area x [dict get $settings FLOOR_AREA_GROWTH] (1.6)"
+judge {[dict get $settings FLOOR_CORE_ROWS] == 445} "core height [dict get $settings FLOOR_CORE_ROWS] rows (445, fixed at RTL freeze)"
 judge {[dict get $settings FLOOR_MACRO_HALO] >= 20} "macro halo [dict get $settings FLOOR_MACRO_HALO] um (>= 20)"
 judge {[dict get $settings FLOOR_MACRO_CHANNEL] >= 40} "macro channel [dict get $settings FLOOR_MACRO_CHANNEL] um (>= 40)"
 lassign [split [dict get $settings ROUTE_SIGNAL_LAYERS] -] bottom top
@@ -74,8 +74,11 @@ set handle [open $synthesis]
 regexp {"area_without_buffers_um2": ([0-9.]+)} [read $handle] -> synthesis_area
 close $handle
 set expected [expr {($synthesis_area * 1.6 + $macro_area) / 0.52}]
-judge {abs($core_area - $expected) / $expected < 0.01} \
+judge {$core_area >= 0.99 * $expected} \
   [format "core %.0f um2 against (%.0f x 1.6 + %.0f) / 0.52 = %.0f um2" $core_area $synthesis_area $macro_area $expected]
+set die_area [expr {[$die dx] / $dbu * [$die dy] / $dbu}]
+judge {$die_area <= 8200000} [format "die %.0f um2 (at most 8,200,000)" $die_area]
+judge {abs([$core dy] / $dbu - 445 * 3.78) < 0.01} [format "core height %.2f um (445 rows)" [expr {[$core dy] / $dbu}]]
 set utilisation [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 judge {$utilisation <= 53.0} [format "utilisation %.1f%% (52%% at the routed design)" $utilisation]
 

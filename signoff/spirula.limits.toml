@@ -38,10 +38,10 @@ modes = ["func", "mbist", "bscan"]
 period_ns = 8.680
 uncertainty_ns = [0.05, 0.26]
 
-# scan shift at 25 MHz
+# scan shift and scan capture at 25 MHz
 [[timing.clock]]
 name = ["clk"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
 
@@ -54,20 +54,20 @@ uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name = ["sd_clk*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 160.0
 uncertainty_ns = [0.05, 0.26]
 optional = true
 
 [[timing.clock]]
 name = ["sb_clk"]
-modes = ["func", "mbist", "shift", "bscan"]
+modes = ["func", "mbist", "shift", "bscan", "capture"]
 period_ns = 34.722
 uncertainty_ns = [0.05, 0.26]
 
 [[timing.clock]]
 name = ["tck"]
-modes = ["func", "mbist", "shift", "bscan"]
+modes = ["func", "mbist", "shift", "bscan", "capture"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 0.26]
 
@@ -94,14 +94,14 @@ against = "pin"
 # TAP, 45 ns each way
 [[timing.port]]
 name = ["tdi", "tms"]
-modes = ["func", "mbist", "shift", "bscan"]
+modes = ["func", "mbist", "shift", "bscan", "capture"]
 input_ns = [0.0, 45.0]
 driver = "sg13g2_buf_4"
 against = "pin"
 
 [[timing.port]]
 name = ["tdo"]
-modes = ["func", "mbist", "shift", "bscan"]
+modes = ["func", "mbist", "shift", "bscan", "capture"]
 output_ns = [0.0, 45.0]
 # point to point to the next TDI
 load_ff = 3000
@@ -120,3 +120,9 @@ against = "pin"
 [[goal]]
 figure = "bench_lane_cycles"
 max = 1024
+
+# outline fixed at RTL freeze: 3,405 um wide from the 34 south pads, and the height that 52%
+# utilisation of the frozen design's routed cells and macros gives
+[[goal]]
+figure = "die_area_um2"
+max = 8200000

@@ -22,3 +22,19 @@ foreach {corner cells io sram} {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Extraction, and one SPEF for each corner
+# Sign-off extracts once with the kit's rules and the technology LEF's cut resistances, and scales
+# the capacitance for each corner (maximum RC at slow, minimum at fast). Each corner's copy here
+# carries the same scale in its C_UNIT, so the flow times and repairs on the parasitics that
+# sign-off reads.
+proc extract_corners {stem} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef $stem.spef
+  foreach {corner scale} $::env(PEX_CAP_SCALE) {
+    exec sed "0,/^\\*C_UNIT /s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $stem.spef > ${stem}_$corner.spef
+    if {$corner in $::sta_corners} {
+      read_spef -corner $corner ${stem}_$corner.spef
+    }
+  }
+}

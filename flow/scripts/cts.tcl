@@ -178,6 +178,26 @@ set_dont_touch [get_cells tdo_clock_inv]
 set_dont_touch [get_nets [$tck_net getName]]
 puts "cts: tck pad net [$tck_net getName] drives [expr {[llength [$tck_net getITerms]] - 1}] pins"
 
+# leaf nets whose sinks lie far apart
+source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
+set leaf_nets {}
+foreach pin [all_registers -clock_pins] {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {![$net isDoNotTouch] && [lsearch -exact $leaf_nets [$net getName]] < 0} {
+    lappend leaf_nets [$net getName]
+  }
+}
+set split 0
+set index 0
+foreach name $leaf_nets {
+  set added [split_clock_net $name leaf_split_$index $::env(CTS_LEAF_SPAN) $::env(CTS_LEAF_BUFFER)]
+  if {$added > 0} {
+    incr split
+    incr index
+  }
+}
+puts "cts: $split leaf nets split into groups of at most $::env(CTS_LEAF_SPAN) um"
+
 # constraints again with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

@@ -30,15 +30,18 @@ source $::env(FLOW_DIR)/scripts/route_layers.tcl
 set block [ord::get_db_block]
 
 # parasitics: those of the routed database, or extracted again after an earlier pass changed it
-set spef $build/route.spef
+set stem $build/route
 foreach {this earlier} [list test eco_setup hold $hold_input hold eco_setup] {
-  if {$pass eq $this && [file exists $build/$earlier.spef]} {
-    set spef $build/$earlier.spef
+  if {$pass eq $this && [file exists $build/${earlier}_slow.spef]} {
+    set stem $build/$earlier
     break
   }
 }
 foreach corner $::sta_corners {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner ${stem}_$corner.spef
+}
+proc drop_spefs {stem} {
+  file delete {*}[glob -nocomplain $stem.spef ${stem}_*.spef]
 }
 
 proc eco_worst {kind min_max} {
@@ -87,9 +90,21 @@ if {$pass eq "setup"} {
 
   if {($repair_setup || $electrical > 0 || $repair_clock) && $::env(ECO_REPAIR)} {
     eco_snapshot
+    # Repair works on the global routes of the routed nets, which follow their detours round the
+    # macros, so that the nets it makes carry wires too. On the extracted parasitics alone
+    # repair_design saw its new nets without wires (EST-0027) and left buf_1 and buf_2 on nets
+    # that extraction then found at 300 to 530 fF (run r13).
+    estimate_parasitics -global_routing
     set dbu [$block getDbUnitsPerMicron]
     set index 0
+    source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
     foreach name $slow_clock_nets {
+      # sinks far apart get a buffer for each group
+      set added [split_clock_net $name eco_clock_$index $::env(ECO_CLOCK_SPAN) $::env(ECO_CLOCK_BUFFER)]
+      if {$added > 0} {
+        incr index
+        continue
+      }
       set loads [get_pins -of_objects [get_nets $name] -filter "direction == input"]
       set x_sum 0.0
       set y_sum 0.0
@@ -114,8 +129,7 @@ if {$pass eq "setup"} {
       unset_case_analysis $pin
     }
     set_max_transition $::env(ECO_MAX_SLEW) [current_design]
-    # Sign-off's maximum RC adds about 11% to the extracted capacitance.
-    repair_design -cap_margin $::env(ECO_CAP_MARGIN)
+    repair_design -cap_margin $::env(ECO_CAP_MARGIN) -slew_margin $::env(ECO_SLEW_MARGIN)
     read_sdc $::env(FUNC_SDC)
     set_propagated_clock [all_clocks]
     puts [format "eco: setup WNS %.3f ns after repair_design" [expr {[sta::worst_slack_cmd max] * 1e9}]]
@@ -150,9 +164,8 @@ if {$pass eq "setup"} {
     }
     puts "eco: $index slow drivers on failing paths buffered"
 
-    # The new nets carry no extracted parasitics, so every net is estimated from placement for
-    # the repair, and the result is judged only once extracted.
-    estimate_parasitics -placement
+    # judged only once extracted
+    estimate_parasitics -global_routing
     if {$repair_setup} {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
     }
@@ -160,19 +173,17 @@ if {$pass eq "setup"} {
     detailed_placement
     eco_reroute eco_setup $reports/route_drc.rpt
     write_db $build/eco_setup.odb
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    write_spef $build/eco_setup.spef
-    read_spef -corner slow $build/eco_setup.spef
+    extract_corners $build/eco_setup
     puts [format "eco: setup WNS %.3f ns extracted" [expr {[sta::worst_slack_cmd max] * 1e9}]]
     eco_worst setup max
   } elseif {$repair_setup || $electrical > 0 || $repair_clock} {
     puts "eco: repair turned off (ECO_REPAIR 0); it would run repair_design for $electrical\
       violations and setup repair $repair_setup"
-    file delete $build/eco_setup.spef
+    drop_spefs $build/eco_setup
     write_db $build/eco_setup.odb
   } else {
     puts "eco: no setup or electrical repair needed"
-    file delete $build/eco_setup.spef
+    drop_spefs $build/eco_setup
     write_db $build/eco_setup.odb
   }
 } elseif {$pass eq "test"} {
@@ -189,7 +200,7 @@ if {$pass eq "setup"} {
     }
   }
   eco_worst hold min
-  file delete $build/eco_test.spef
+  drop_spefs $build/eco_test
   if {$repair_hold && $::env(ECO_REPAIR)} {
     eco_snapshot
     unset_dont_use [get_lib_cells */sg13g2_dlygate*]
@@ -197,8 +208,7 @@ if {$pass eq "setup"} {
     detailed_placement
     eco_reroute eco_test $reports/eco_setup_drc.rpt
     write_db $build/eco_test.odb
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    write_spef $build/eco_test.spef
+    extract_corners $build/eco_test
   } else {
     puts "eco: no hold repair in mode shift"
     write_db $build/eco_test.odb
@@ -270,10 +280,6 @@ if {$pass eq "setup"} {
   write_def $build/final.def
   write_verilog $build/final.v
 
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef $build/final.spef
-  foreach corner $::sta_corners {
-    read_spef -corner $corner $build/final.spef
-  }
+  extract_corners $build/final
   report_stage final
 }

@@ -99,7 +99,7 @@ set pad_depth [expr {[[[find_pad u_pad_clk] getMaster] getHeight] / double($dbu)
 set ring_offset [expr {$::env(FLOOR_SEALRING_UM) + $::env(FLOOR_BONDPAD_UM)}]
 set die_width [expr {ceil(2 * ($ring_offset + $corner) + $south_span)}]
 
-# core height from the area of the routed design at the target utilisation
+# fixed core height, and the utilisation that synthesis area and growth give it
 set macro_area 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -110,21 +110,25 @@ foreach inst [$block getInsts] {
 set synth [open $build/reports/synth_area.json]
 regexp {"area_without_buffers_um2": ([0-9.]+)} [read $synth] -> cell_area
 close $synth
-set core_area [expr {($cell_area * $::env(FLOOR_AREA_GROWTH) + $macro_area) / ($::env(FLOOR_UTILISATION) / 100.0)}]
+set grown_area [expr {$cell_area * $::env(FLOOR_AREA_GROWTH) + $macro_area}]
 
 set site_width 0.48
 set row_height 3.78
 set core_x0 [expr {ceil(($ring_offset + $pad_depth + $::env(FLOOR_PAD_CORE_GAP)) / $site_width) * $site_width}]
 set core_y0 [expr {ceil(($ring_offset + $pad_depth + $::env(FLOOR_PAD_CORE_GAP)) / $row_height) * $row_height}]
 set core_width [expr {floor(($die_width - 2 * $core_x0) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+set core_height [expr {$::env(FLOOR_CORE_ROWS) * $row_height}]
 set die_height [expr {2 * $core_y0 + $core_height}]
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 puts [format "floorplan: south pads %.1f um, die %.2f x %.2f um, core %.2f x %.2f um" \
   $south_span $die_width $die_height $core_width $core_height]
-puts [format "floorplan: cells %.0f um2 x %s, macros %.0f um2, core %.0f um2 at %s%%" \
-  $cell_area $::env(FLOOR_AREA_GROWTH) $macro_area [expr {$core_width * $core_height}] $::env(FLOOR_UTILISATION)]
+set estimate [expr {100.0 * $grown_area / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.0f um2 x %s, macros %.0f um2, core %.0f um2, %.1f%% expected (target %s%%)" \
+  $cell_area $::env(FLOOR_AREA_GROWTH) $macro_area [expr {$core_width * $core_height}] $estimate $::env(FLOOR_UTILISATION)]
+if {$estimate > $::env(FLOOR_UTILISATION) + 1.0} {
+  puts "floorplan: warning, the fixed core leaves less than the growth allowance"
+}
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

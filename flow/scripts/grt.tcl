@@ -82,7 +82,7 @@ source [file join [file dirname $::env(FUNC_SDC)] test_controls.tcl]
 foreach pin [concat $test_mode_pin $extest_pin $bsr_drive_pin] {
   unset_case_analysis $pin
 }
-repair_design
+repair_design -cap_margin $::env(GRT_CAP_MARGIN) -slew_margin $::env(GRT_SLEW_MARGIN)
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 global_route -start_incremental

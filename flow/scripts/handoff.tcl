@@ -13,4 +13,6 @@ write_abstract_lef -bloat_occupied_layers $handoff/spirula.lef
 write_verilog $handoff/spirula.v
 write_verilog -include_pwr_gnd $handoff/spirula_power.v
 write_sdc -no_timestamp $handoff/spirula.sdc
-file copy -force $build/final.spef $handoff/spirula.spef
+foreach corner {slow typ fast} {
+  file copy -force $build/final_$corner.spef $handoff/spirula_$corner.spef
+}

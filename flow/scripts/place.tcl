@@ -43,6 +43,14 @@ foreach name $held_nets {
   [[ord::get_db_block] findNet $name] setDoNotTouch 0
 }
 
+# trees for the nets of very high fanout
+source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
+set index 0
+foreach name [high_fanout_nets $::env(PLACE_TREE_LEAST)] {
+  build_fanout_tree $name tree_$index $::env(PLACE_TREE_FANOUT) $::env(PLACE_TREE_BUFFERS)
+  incr index
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -34,8 +34,5 @@ puts "route: [drt::detailed_route_num_drvs] violations after detailed routing"
 write_db $build/route.odb
 write_def $build/route.def
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $build/route.spef
-read_spef -corner slow $build/route.spef
-read_spef -corner fast $build/route.spef
+extract_corners $build/route
 report_stage route [list drc [drt::detailed_route_num_drvs]]

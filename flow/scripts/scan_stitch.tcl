@@ -431,6 +431,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 close $report
 puts "scan: $lockups lockup latches, $tied flops on tck tied off"
 
+# scan enable tree, over the new scan pins as well
+source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
+build_fanout_tree [$scan_enable getName] scan_tree $::env(PLACE_TREE_FANOUT) $::env(PLACE_TREE_BUFFERS)
+
 # New cells legal, scan enable and chain links buffered. Mode func holds test_mode low, which
 # makes the scan enable a constant that repair would leave alone, so test_mode is freed here.
 detailed_placement
