@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/spirula.toml
 PYTHON ?= python3
 
-.PHONY: all cases test mutants flow place image early checks scan-shift reset-x layout-checks signoff ci clean
+.PHONY: all cases test mutants flow place image early checks scan-shift reset-x bsdl layout-checks signoff ci clean
 
 all: place
 
@@ -44,6 +44,14 @@ reset-x:
 	$(PYTHON) tests/reset/reset_x.py
 	$(PYTHON) tests/reset/reset_x.py --spoil
 
+# BSDL from the RTL, SAMPLE/PRELOAD and EXTEST through the TAP against it, then copies with two
+# input cells and two output cells swapped that must fail
+bsdl:
+	$(PYTHON) flow/scripts/bsdl.py --out build/bsdl
+	$(PYTHON) tests/bsdl/bsdl_check.py
+	$(PYTHON) tests/bsdl/bsdl_check.py --spoil input
+	$(PYTHON) tests/bsdl/bsdl_check.py --spoil output
+
 # utilisation and current density of the routed chip, from the whole sign-off run's reports,
 # then spoiled inputs that must fail
 layout-checks:
@@ -59,7 +67,7 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG)
 	$(MAKE) scan-shift reset-x layout-checks
 
-ci: test mutants place early checks
+ci: test bsdl mutants place early checks
 	@echo "ci: every step passed"
 
 clean:

@@ -316,8 +316,9 @@ Boundary-scan register
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The register has a cell on every signal pad except the five TAP pads. Cell 0 is next to
-``tdo`` and cell 32 next to ``tdi``, and the order follows the pad ring from the south-east
-corner back to the east edge. Input cells capture the pad. Output cells capture the value
+``tdo`` and cell 32 next to ``tdi``. The order follows the pad ring along the south edge from
+its east end; the west and north cells follow in the order of the table below, which is the
+order of the RTL and of the BSDL. Input cells capture the pad. Output cells capture the value
 that the core presents to the pad and have an update stage, loaded on the falling edge of
 ``tck`` in Update-DR, that drives the pad in EXTEST and SCAN_MODE. The cells on ``clk``,
 ``sb_clk`` and ``rst_n`` only observe. Input cells marked *steered* drive the core in

@@ -63,15 +63,15 @@ listed as open.
 Clocks and modes
 ----------------
 
-============  ======================  ===========  =============================================
-clock         source                  period       notes
-============  ======================  ===========  =============================================
-``clk``       pad ``clk``             8.680 ns     core; 40 ns in mode ``shift``
-``sb_clk``    pad ``sb_clk``          34.722 ns    asynchronous to ``clk``
-``tck``       pad ``tck``             100 ns       asynchronous to ``clk``
-``sd_clk_div``  divider output mux    34.722 ns    ``clk`` divided by four, 50% duty
-``sd_clk``    port ``sd_clk``         34.722 ns    forwarded with the sounding bus
-============  ======================  ===========  =============================================
+==============  ======================  ===========  =============================================
+clock           source                  period       notes
+==============  ======================  ===========  =============================================
+``clk``         pad ``clk``             8.680 ns     core; 40 ns in modes ``shift`` and ``capture``
+``sb_clk``      pad ``sb_clk``          34.722 ns    asynchronous to ``clk``
+``tck``         pad ``tck``             100 ns       asynchronous to ``clk``
+``sd_clk_div``  divider output mux      34.722 ns    ``clk`` divided by four, 50% duty
+``sd_clk``      port ``sd_clk``         34.722 ns    forwarded with the sounding bus
+==============  ======================  ===========  =============================================
 
 Uncertainty is 260 ps for setup and 50 ps for hold on every clock. Timing is signed off at
 slow_1p08V_125C with maximum RC and 5% on-chip variation, and hold also at fast_1p32V_m40C with
@@ -84,6 +84,7 @@ func       everything, TAP in BYPASS, IDCODE or SAMPLE        test_mode 0, scan_
 mbist      March C- on the macros through their BIST ports    BIST enable 1
 shift      scan shift at 25 MHz on ``clk`` through the pads   test_mode 1, scan_en 1
 bscan      EXTEST and SAMPLE/PRELOAD on ``tck``               boundary-scan control
+capture    the capture pulse of a scan pattern at 25 MHz      test_mode 1, scan_en 0
 =========  =================================================  ==================================
 
 The four domains meet only at designed crossings. The sample FIFO crosses ``sb_clk`` to ``clk``
@@ -170,9 +171,15 @@ The core is therefore sized with a growth of 1.6. The macros take 1.182 mm2, so
 
    core area = (1.182 mm2 + 1.6 x synthesised area) / 0.52
 
-and the floorplan script computes the height from it for the core width that the pad ring
-leaves. With one lane the synthesised area is 0.727 mm2 without ABC's buffers, which gives a
-core of 4.52 mm2, 2,685 um wide and 1,682 um high, in a die of 3,405 x 2,408 um (run r12).
+With one lane the synthesised area is 0.727 mm2 without ABC's buffers (0.726464 mm2 at the RTL
+freeze), which gives a core of 4.516 mm2. Over the 2,684.64 um core width that the pad ring leaves,
+that is 1,682.1 um, or 445 rows of 3.78 um, in a die of 3,405 x 2,407.86 um (8,198,763 um2).
+
+Since the RTL freeze the core height is a fixed figure of the floorplan, 445 rows
+(``FLOOR_CORE_ROWS``), so that a change in synthesis no longer moves the die. The specification's
+outline goal is 8,200,000 um2 at most. The floorplan script still prints the utilisation that
+the synthesised area and the growth of 1.6 would give (51.9% in run r14), and our utilisation
+check on the routed chip holds it to 52%.
 
 Floorplan
 ---------

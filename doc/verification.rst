@@ -58,8 +58,9 @@ idle cycle (18 ``sb_clk`` cycles a sample). Window samples are spaced by the com
 part, 8 / LANES rounds (rounded up) of K cycles, plus 160 cycles. The workload sends them at the
 nominal 1,152 cycles, and the review case that needs a busy back end at 18 ``sb_clk`` cycles. A trigger is raised for six ``clk`` cycles, eight ``sb_clk`` cycles
 after the last packet, and the first sample follows four cycles later. A trigger after a ping waits
-for that ping's ``trig_done``, except in run ``pings``, where overlap is the point, and in the
-review cases that aim a trigger into a replica packet or at a busy back end.
+for that ping's ``trig_done``, except in run ``pings``, where overlap is the point, in the
+review cases that aim a trigger into a replica packet or at a busy back end, and in the case of
+run ``soundings`` that queues a ping behind a busy binner.
 
 The generator takes LANES from the default of the parameter in ``rtl/spirula.sv`` and stops when it
 can't find it. The lane count sets the longest replica (KMAX = min(128 x LANES, 256)), the
@@ -116,12 +117,14 @@ run               clk cycles   what it checks
                                dropped by CONTROL bit 1, with cells whose ambiguity only the history
                                resolves; history dropped when only the window length, only the
                                wavelength or only the replica length changes (D3)
-``tap``           about 19 k   IDCODE after ``trst_n`` and after five TMS-high cycles, IDCODE
+``tap``           about 22 k   IDCODE after ``trst_n`` and after five TMS-high cycles, IDCODE
                                pass-through, BYPASS for 1111 and six unused codes, STATUS read and
-                               clear of a PKT_ERROR, SAMPLE/PRELOAD capture of the input pins,
-                               EXTEST on every output pin, a 33-cell register between ``tdi`` and
-                               ``tdo`` under SAMPLE/PRELOAD, EXTEST and SCAN_MODE (loaded with
-                               ``rst_n`` low, shifting with ``sb_valid`` high), then a ping
+                               clear of a PKT_ERROR, a cause set again just after its clear, which
+                               must stay set, SAMPLE/PRELOAD capture of the input pins, EXTEST on
+                               every output pin, a 33-cell register between ``tdi`` and ``tdo``
+                               under SAMPLE/PRELOAD, EXTEST and SCAN_MODE (loaded with ``rst_n``
+                               low, shifting with ``sb_valid`` high), SCAN_MODE with the core
+                               running, then a ping
 ``mbist_pass``    about 67 k   MBIST_RUN started in mid-ping: ``sd_valid`` stays low, a trigger
                                during the march is refused, every macro done and passing within
                                48,000 cycles, replica and histories invalid afterwards; ``rst_n``,
@@ -136,11 +139,12 @@ run               clk cycles   what it checks
                                rules (D2), a replica header of KMAX + 1 taps and the wrong ambiguity
                                near nadir (D4), as described below; causes read and cleared by
                                STATUS
-``soundings``     about 69 k   a flat bottom at 1.5 m behind a 16-tap replica, with phase noise and
+``soundings``     about 91 k   a flat bottom at 1.5 m behind a 16-tap replica, with phase noise and
                                three wrong-ambiguity cells: across-track distance is not monotonic,
                                cells land behind the newest open bin and one is dropped behind the
                                oldest; the soundings lie on the bottom, which holds only with the
-                               K-1 filter delay in the range
+                               K-1 filter delay in the range; then a weak echo on a turn boundary,
+                               and a ping whose first result waits for a busy binner
 ================  ===========  ==================================================================
 
 The cycle counts are those of the RTL simulation with one lane. All eight runs together take about
@@ -153,6 +157,7 @@ makes a case trivial stops ``make cases``: for example that the soundings run ha
 across-track sequence and a dropped cell, that ping history changes the soundings in run
 ``pings``, and that the workload sends at least 20 soundings from a KMAX-tap ping of at least 40
 cells, whose soundings would differ if the replica were applied unreversed (the convolution of D1).
+It also asserts the conditions of the back-end cases described below.
 
 Review cases
 ~~~~~~~~~~~~
@@ -203,6 +208,68 @@ The review run also sends a replica header of KMAX + 1 taps with a full payload 
 replica. It must give PKT_ERROR and leave replica valid at 1, and the next ping's soundings must
 show the stored replica in use. The generator asserts that a replica overwritten by that
 packet would have given other bytes.
+
+Back-end and test-mode cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four more directed cases reach paths that ordinary traffic leaves alone.
+
+===============  =========  ==================================================================
+case             run        stimulus and check
+===============  =========  ==================================================================
+weak echo        soundings  Six identical cells of a weak echo, the largest product component
+                            below 2^18, whose long-baseline estimate lies a few LSB from a turn
+                            boundary. The angle solver must bring each vector into
+                            [2^21, 2^22) before the CORDIC, with one-bit steps after the
+                            four-bit ones. The generator asserts that the soundings differ
+                            when the one-bit steps are left out, because the phase then moves
+                            by a few LSB and the resolution by a whole turn.
+busy binner      soundings  Ping A (12 cells of a flat bottom, bins of 3 cm) ends with a cell
+                            that leaves ten records, the most one cell can. Ping B is
+                            triggered while A is still in the back end, with three zero cells
+                            at negative range. The generator asserts both conditions.
+clear and cause  tap        A refused trigger, a STATUS read that captures and clears
+                            TRIG_REFUSED, and a second refused trigger 12 ``clk`` cycles after
+                            that read's Update-DR. ``stat_fault`` and the next read must show
+                            the cause.
+SCAN_MODE run    tap        See below.
+===============  =========  ==================================================================
+
+The busy-binner case relies on the RTL's cycle counts, which :doc:`interface` does not give.
+B's first cell costs the angle solver about 415 cycles (three ratio divisions, no CORDIC work),
+while the binner needs about 470 cycles for A's ten records and trailer, so B's result waits
+about 55 cycles for the binner. This was measured in an instrumented copy of the RTL. A result
+that is lost or taken twice changes B's header and trailer. With other back-end timing the case
+still passes, but may then hold nothing back.
+
+In the clear-and-cause case the trigger comes 12 cycles after Update-DR, because the clear reaches
+``clk`` through a synchroniser a few cycles after the edge. A trigger raised at the Update-DR edge
+itself sets its cause before the clear arrives, and the cause is then cleared with the captured
+one. From two cycles after the edge the cause is kept. A clear that repeats while the request is
+high, as it does with a broken edge detector, clears a cause set up to about 22 cycles after the
+edge, so 12 cycles leaves a margin of about ten cycles each way.
+
+The SCAN_MODE run follows the register-length checks in SCAN_MODE, with ``rst_n`` still low:
+
+1. The register is loaded with ``scan_en`` high. Cell 27 (``sb_clk``, which the core does not
+   read) holds a 1, and the ``sb_data``, ``sb_valid`` and ``trig_ping`` cells hold 0.
+2. ``scan_en`` falls, and ``rst_n`` rises on a falling ``clk`` edge. The TAP stays in Shift-DR
+   for at least 64 ``tck`` cycles, which covers the post-reset clear. The output cells capture on
+   every ``tck`` edge, so ``tdo`` shows cell 0, the ``sd_clk`` phase, one edge later. The bench
+   counts ``clk`` edges from the release, because in test mode the divider is reset by ``rst_n``
+   directly, and compares bit 1 of its count at every edge that lies more than 0.5 ns from a
+   ``clk`` edge. Both values must be compared at least four times (about 30 of each are).
+3. One shift moves the 1 into the ``sb_valid`` cell over ``sb_data`` cells of 0. In this mode
+   the sample bus runs on ``clk``, so it takes beats whose header has type 0, and PKT_ERROR
+   follows.
+4. After eight more captures ``rst_n`` falls and the register is shifted out. The
+   ``sb_valid`` cell must read 1 and the ``stat_fault`` cell 1.
+
+A stitched netlist shifts its internal chains on ``clk`` while ``scan_en`` is high. The bench
+therefore keeps ``scan_en`` high only while ``rst_n`` is low, except for the shift of step 3,
+where it is high for 2 ns around a ``tck`` edge that lies more than 1.5 ns from every ``clk``
+edge. Runs ``tap`` and ``soundings`` also pass on the synthesised and on the final netlist, from
+three random starts and from all ones.
 
 Lane cycles
 ~~~~~~~~~~~
@@ -264,21 +331,34 @@ What is not covered
   not check that value.
 - A trigger and a sample packet in the same cycle, a trigger in the cycle of a replica header, and
   a fault set in the cycle of a clear, are not aimed at.
+- The interface rule that a cause set after Capture-DR stays set is checked only for a cause set 12
+  cycles after Update-DR. A captured cause that is set again at the Update-DR edge is cleared with
+  it.
 
 Mutation check
 --------------
 
 ``signoff run --only mutants`` on commit 4489bfe caught 27 of 30 mutants over all modules and 18 of
-20 in control logic (two more were proved to change no output). The survivors have no test yet:
+20 in control logic (two more in each draw were proved to change no output). Each of the five
+survivors now fails a case of `Back-end and test-mode cases`_, and the same draw is caught in full,
+30 of 30 and 20 of 20:
 
-- ``angle_solver``: the result handshake held at ready. The binner takes fewer cycles a cell than
-  the angle solver, so it is never busy when a result arrives, and no run can hold a result back.
-- ``clock_mux`` of the sample domain: its test clock input held high. Only a scan capture clocks
-  that domain from ``clk``, and the bench runs none.
-- ``bsr``: the capture of cell 0 (``sd_clk``) held low. The cell captures the divider's phase,
-  which is not predictable from ``tck``.
-- ``angle_solver``: one bit of the CORDIC input normalisation held low.
-- ``tap_ctrl``: the edge detector of the STATUS clear request inverted, which clears a cycle later.
+- ``angle_solver``: the result handshake held at ready, so that a result is offered for one cycle
+  only. The binner is busy in that cycle in the busy-binner case, B's first result is lost, and B's
+  header is missing from the sounding bus.
+- ``clock_mux`` of the sample domain: its test clock input held high. The sample bus then stops in
+  SCAN_MODE, takes no beat, and the ``stat_fault`` cell reads 0 in step 4 of the SCAN_MODE run.
+- ``bsr``: the SCAN_MODE capture of cell 0 (``sd_clk``) held low. The cell reads 0 where the
+  bench's count predicts 1 in step 2 of the SCAN_MODE run.
+- ``angle_solver``: bit 26 held low in the all-ones half of the range test of the CORDIC input's
+  imaginary part. A vector with a negative imaginary part then skips the one-bit steps, and the
+  weak echo resolves a turn away.
+- ``tap_ctrl``: the edge detector of the STATUS clear request inverted. The clear then repeats
+  while the request is high and also removes the second TRIG_REFUSED of the clear-and-cause case.
+
+Each case was shown to fail on a copy of the RTL with the mutant made by hand and to pass on the RTL
+itself. Together they add about 25,000 ``clk`` cycles to runs ``tap`` and ``soundings``, about
+0.3 s of the bench's run time.
 
 Own checks
 ----------
@@ -291,8 +371,8 @@ check                                what it passes                             
 ===================================  ==========================================  ==================================
 ``tests/scan/scan_shift.py``         0011 shifted through each of the eight      a broken link in one chain, and a
                                      chains and the boundary-scan register of    chain length that the report
-                                     the stitched netlist comes out whole, after misstates
-                                     exactly the chain's length
+                                     the stitched netlist comes out whole,       misstates
+                                     after exactly the chain's length
 ``tests/reset/reset_x.py``           four-state simulation of the RTL: no        ``sd_valid`` left out of its reset
                                      control output is unknown after reset
 ``tests/layout/utilisation.py``      utilisation of the routed chip, as the      the figure raised to 55%

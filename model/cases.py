@@ -55,6 +55,7 @@ OP_FIGURE = 0x0E
 OP_DATA = 0x0F
 OP_LIMIT = 0x10
 OP_TIME = 0x11
+OP_CLEAR_TRIGGER = 0x12
 
 TAP_IDENTITY = 1
 TAP_BOUNDARY = 2
@@ -75,6 +76,7 @@ PACKET_GAP = 1
 PRE_WINDOW_SPACING = 18  # a 17-beat SAMPLE packet and one idle cycle
 SAMPLE_PERIOD_SB = 288   # 10 us, 1,152 clk cycles
 MBIST_LIMIT_CLK = 48000
+CLEAR_TRIGGER_CLK = 12   # clk cycles from a STATUS Update-DR to a trigger whose cause must outlast the clear
 
 
 def lane_cycles(taps):
@@ -275,6 +277,14 @@ class Run:
         self.front.faults = 0
         self.fifo_overflow = False
 
+    def status_then_trigger(self):
+        """STATUS read with a trigger raised CLEAR_TRIGGER_CLK cycles after its Update-DR. The trigger must
+        be refused, and its cause, set after the clear, stays set."""
+        self.op(OP_CLEAR_TRIGGER, TRIGGER_CLK)
+        self.op(OP_DATA, CLEAR_TRIGGER_CLK)
+        self.status()
+        assert not self.front.trigger(), self.name
+
     def status_word(self, value, care):
         """STATUS read of 32 bits, bits 31:27 and 15:13 always zero."""
         care |= 0xF800E000
@@ -334,6 +344,10 @@ class Run:
         return len(words), len(self.expected)
 
 
+# staves 0 to 3 of a weak echo on a turn boundary of the long-baseline resolution
+WEAK_BOUNDARY_STAVES = [(-32, 306), (264, -159), (-24, -307), (-314, 400)]
+
+
 def cells_to_samples(cells, start, taps, total, rng, amplitude=200):
     """Samples that give these cells behind an impulse replica: cell i is sample start + i - (taps - 1)."""
     samples = []
@@ -355,6 +369,21 @@ def cells_with_replica(line, samples, replica, desc):
         if desc["start"] <= n < desc["start"] + desc["length"]:
             cells.append(compress.compress_cell(line.history(address, len(replica)), replica, desc["shift"]))
     return cells
+
+
+def coarse_normalize(x, y):
+    """backend.normalize without the one-bit steps up, which leaves small vectors in [2^17, 2^21)."""
+    if x == 0 and y == 0:
+        return 0, 0
+    low = 1 << 17
+    high = 1 << 22
+    while -low <= x < low and -low <= y < low:
+        x <<= 4
+        y <<= 4
+    while not (-high <= x < high and -high <= y < high):
+        x >>= 1
+        y >>= 1
+    return x, y
 
 
 def bottom_cells(desc, depth_cm, count, seed, noise, wrong=()):
@@ -682,9 +711,18 @@ def tap_run():
     run.fault()
     run.status()
 
+    # A refused trigger, read by STATUS, and refused again just after that read's clear: the second
+    # refusal must still be set at the next read.
+    run.trigger(False)
+    run.status_then_trigger()
+    run.fault()
+    run.status()
+    run.fault()
+
     run.tap(TAP_BOUNDARY)
 
-    # SCAN_MODE puts the boundary-scan register between tdi and tdo, loaded with rst_n low
+    # SCAN_MODE puts the boundary-scan register between tdi and tdo, loaded with rst_n low. The
+    # procedure then runs the core in SCAN_MODE for a while and leaves rst_n low again.
     run.reset()
     run.idle(8)
     run.tap(TAP_SCAN_MODE)
@@ -970,6 +1008,50 @@ def soundings():
     run.wait_done()
     run.status()
     run.fault()
+
+    # A weak echo whose long-baseline phase lies on a turn boundary, in every cell of a ping. Its
+    # products need the one-bit normalisation steps, and without them the CORDIC phase moves by a
+    # few LSB and the resolution by a whole turn.
+    taps = 4
+    spacing = window_spacing(taps)
+    weak_start = 40
+    weak_length = 6
+    run.configure(start=weak_start, length=weak_length, block=weak_length, average=1, shift=shift,
+                  bin_width=3)
+    run.replica(impulse_replica(taps, shift))
+    weak_cells = [WEAK_BOUNDARY_STAVES * 2] * weak_length
+    samples = cells_to_samples(weak_cells, weak_start, taps, weak_start + weak_length, rng)
+    run.trigger(True)
+    for n, sample in enumerate(samples):
+        run.sample(sample, PRE_WINDOW_SPACING if n < weak_start else spacing)
+    run.idle(spacing)
+    run.wait_done()
+
+    # Ping A's last cell leaves ten records, the most that one cell can. Ping B is triggered while A
+    # is still in the back end, and its cells are zero and at negative range, the fastest that the
+    # angle solver gets, so B's first result is ready while the binner still writes A's records.
+    flat_start = 40
+    flat_length = 12
+    run.configure(start=flat_start, length=flat_length, block=flat_length, average=1, shift=shift,
+                  bin_width=3)
+    desc = desc_for(run, taps)
+    flat_cells, _ = bottom_cells(desc, 20.0, flat_length, 5, 0.0)
+    samples = cells_to_samples(flat_cells, flat_start, taps, flat_start + flat_length, rng)
+    run.trigger(True)
+    for n, sample in enumerate(samples):
+        run.sample(sample, PRE_WINDOW_SPACING if n < flat_start else spacing)
+    zero = [(0, 0)] * compress.STAVES
+    for _ in range(taps - 1):
+        run.sample(zero, PRE_WINDOW_SPACING)
+    run.configure(start=0, length=taps - 1, block=taps - 1, average=1)
+    run.trigger(True)
+    for _ in range(taps - 1):
+        run.sample(zero, spacing)
+    run.idle(spacing)
+    run.wait_done()
+    run.op(OP_DONE_IS, run.done)
+    run.status()
+    run.fault()
     run.finish()
 
     stream, stats, _ = run.streams[0]
@@ -990,6 +1072,34 @@ def soundings():
     late_range = dict(desc, taps=1)
     shifted = backend.process_ping(run.streams[0][2]["cells"], late_range, backend.new_history())[0]
     assert shifted != stream
+
+    # the weak cell needs the one-bit steps, also for a negative product, and its soundings show
+    # whether they were taken
+    stream, stats, ping = run.streams[1]
+    products = backend.cell_products(ping["cells"][0])
+    assert ping["cells"] == weak_cells and max(max(abs(v) for v in p) for p in products) < 1 << 18
+    assert any(p[1] < 0 and coarse_normalize(*p) != backend.normalize(*p) for p in products)
+    saved = backend.normalize
+    backend.normalize = coarse_normalize
+    try:
+        coarse = backend.process_ping(ping["cells"], ping["desc"], run.history_used(1))[0]
+    finally:
+        backend.normalize = saved
+    assert coarse != stream and stats["sent"] >= 4
+
+    # ten records from A's last cell, and B all zero at negative range
+    _, stats_a, ping_a = run.streams[2]
+    saved = backend.Binner.flush
+    backend.Binner.flush = lambda self: None
+    try:
+        _, _, before_last = backend.process_ping(ping_a["cells"][:-1], ping_a["desc"], run.history_used(2))
+    finally:
+        backend.Binner.flush = saved
+    assert stats_a["sent"] - before_last["sent"] == 2 * (1 + backend.OPEN_BINS), stats_a["sent"]
+    _, stats_b, ping_b = run.streams[3]
+    assert all(all(stave == (0, 0) for stave in cell) for cell in ping_b["cells"])
+    assert stats_b["range_dropped"] == 2 * len(ping_b["cells"]) == 2 * (taps - 1)
+    assert run.done == 4
     return run
 
 

@@ -39,6 +39,7 @@ module spirula_tb;
   localparam logic [7:0] OP_DATA      = 8'h0F;
   localparam logic [7:0] OP_LIMIT     = 8'h10;
   localparam logic [7:0] OP_TIME      = 8'h11;
+  localparam logic [7:0] OP_CLEAR_TRIGGER = 8'h12;
 
   // TAP procedures
   localparam int TAP_IDENTITY     = 1;
@@ -81,6 +82,8 @@ module spirula_tb;
   bit tap_busy = 0;
   realtime arrival_time [0:3];
   logic [31:0] status_read = 'x;
+  int clear_trigger_cycles = 0;
+  int clear_trigger_delay = 0;
   logic [3:0] bypass_codes [0:6] = '{4'b1111, 4'b0011, 4'b0100, 4'b0111, 4'b1100, 4'b1101, 4'b1110};
 
   spirula dut (
@@ -235,10 +238,26 @@ module spirula_tb;
       fail($sformatf("BYPASS lost across rst_n: %h", out[7:0]));
   endtask
 
+  // A trigger armed by the stimulus is raised a set number of clk cycles after Update-DR, so that
+  // its cause is set after the clear and must be kept.
+  task automatic trigger_after_clear();
+    int cycles = clear_trigger_cycles;
+    int delay = clear_trigger_delay;
+    clear_trigger_cycles = 0;
+    fork
+      begin
+        wait_clk(delay);
+        trigger_pulse(cycles);
+      end
+    join_none
+  endtask
+
   task automatic tap_status(input logic [31:0] expected, input logic [31:0] care);
     logic [127:0] out;
     tap.load_instruction(IR_STATUS);
     tap.scan_dr(STATUS_LENGTH, '0, out);
+    if (clear_trigger_cycles > 0)
+      trigger_after_clear();
     status_read = out[STATUS_LENGTH-1:0];
     if ((status_read & care) !== (expected & care))
       fail($sformatf("STATUS %h, expected %h under mask %h", status_read, expected, care));
@@ -326,8 +345,142 @@ module spirula_tb;
     bsr_length(IR_EXTEST);
     bus.sb_valid = 1'b1;
     bsr_length(IR_SCAN_MODE);
+    scan_mode_capture();
     bus.sb_valid = 1'b0;
     tap.load_instruction(IR_BYPASS);
+  endtask
+
+  // In SCAN_MODE the divider that makes sd_clk is reset straight from rst_n and counts clk rising
+  // edges, which the bench counts too.
+  int divider_count = 0;
+  realtime last_clk_rise = 0.0;
+  int phases_compared [0:1] = '{0, 0};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      divider_count = 0;
+    else
+      divider_count++;
+  end
+
+  always @(posedge clk)
+    last_clk_rise = $realtime;
+
+  // Divider bit 1 just before the current tck rising edge, or -1 with a clk edge within 0.5 ns
+  function automatic int divider_phase_now();
+    realtime since = $realtime - last_clk_rise;
+    if (since < 0.5 || since > clocks.clk_period - 0.5)
+      return -1;
+    return int'(divider_count[1]);
+  endfunction
+
+  function automatic void compare_phase(input int predicted, input logic seen);
+    if (predicted < 0)
+      return;
+    phases_compared[predicted]++;
+    if (seen !== 1'(predicted))
+      fail($sformatf("SCAN_MODE capture of sd_clk %b, expected %0d", seen, predicted));
+  endfunction
+
+  // One tck cycle in Shift-DR, from just after a rising edge. scan_en (the sb_valid pad) changes a
+  // quarter period later, clear of both tck edges.
+  task automatic scan_step(input logic scan_enable, input logic data, output logic out);
+    #(clocks.tck_period / 4.0);
+    bus.sb_valid = scan_enable;
+    tap.step(1'b0, data, out);
+  endtask
+
+  // One shift with the core out of reset. scan_en is high for 2 ns around the tck edge alone, so that
+  // the scan flops of a stitched netlist, which shift on clk while it is high, keep their state.
+  task automatic scan_pulse_step(output logic out);
+    fork
+      begin
+        #(clocks.tck_period - 1.0);
+        bus.sb_valid = 1'b1;
+        #2.0;
+        bus.sb_valid = 1'b0;
+      end
+    join_none
+    tap.step(1'b0, 1'b0, out);
+  endtask
+
+  // True when the next tck rising edge lies more than 1.5 ns from every clk rising edge
+  function automatic bit next_tck_edge_clear();
+    real ahead = $realtime + clocks.tck_period - last_clk_rise;
+    real offset = ahead - $floor(ahead / clocks.clk_period) * clocks.clk_period;
+    return offset > 1.5 && offset < clocks.clk_period - 1.5;
+  endfunction
+
+  // SCAN_MODE with the core running on clk. The register is loaded in reset, and then parked in
+  // Shift-DR with scan_en low, where the output cells capture on every tck edge, so that tdo shows
+  // the sd_clk cell edge by edge. After the post-reset clear one shift moves a 1 into the sb_valid
+  // cell, over sb_data cells of 0. The sample bus, clocked by clk in this mode, then takes beats
+  // with a bad header, and the stat_fault cell must capture the fault. scan_en is high only while
+  // rst_n is low, apart from that one shift.
+  localparam int SCAN_PARK_CYCLES = 64;
+  localparam int SCAN_VALID_CELL = 26;
+  localparam int SCAN_STAT_FAULT_CELL = 28;
+
+  task automatic scan_mode_capture();
+    logic [BSR_LENGTH-1:0] load;
+    logic [BSR_LENGTH-1:0] cells;
+    logic out;
+    int phase;
+
+    phases_compared = '{0, 0};
+    load = '0;
+    load[SCAN_VALID_CELL + 1] = 1'b1;
+
+    // Select-DR, Capture-DR, Shift-DR
+    tap.step_quiet(1'b1);
+    tap.step_quiet(1'b0);
+    tap.step_quiet(1'b0);
+    tap.shifting = 1;
+    for (int i = 0; i < BSR_LENGTH; i++)
+      scan_step(1'b1, load[i], out);
+
+    // park, and release rst_n on a falling clk edge, away from the divider's clock
+    scan_step(1'b0, 1'b0, out);
+    phase = divider_phase_now();
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int i = 0; i < SCAN_PARK_CYCLES || !next_tck_edge_clear(); i++) begin
+      scan_step(1'b0, 1'b0, out);
+      compare_phase(phase, out);
+      phase = divider_phase_now();
+    end
+
+    // sb_valid cell to 1, then the fault
+    scan_pulse_step(out);
+    compare_phase(phase, out);
+    phase = -1;
+    for (int i = 0; i < 8; i++) begin
+      scan_step(1'b0, 1'b0, out);
+      compare_phase(phase, out);
+      phase = divider_phase_now();
+    end
+
+    // reset before the register shifts out what it captured last
+    #(clocks.tck_period / 8.0);
+    rst_n = 1'b0;
+    for (int i = 0; i < BSR_LENGTH; i++) begin
+      scan_step(1'b1, 1'b0, out);
+      cells[i] = out;
+    end
+    compare_phase(phase, cells[0]);
+
+    // Exit1-DR, Update-DR, Run-Test/Idle
+    tap.shifting = 0;
+    tap.step_quiet(1'b1);
+    tap.step_quiet(1'b1);
+    tap.step_quiet(1'b0);
+
+    if (cells[SCAN_VALID_CELL] !== 1'b1 || cells[SCAN_STAT_FAULT_CELL] !== 1'b1)
+      fail($sformatf("SCAN_MODE: sb_valid cell %b, stat_fault cell %b after a bad header, expected 1 and 1",
+                     cells[SCAN_VALID_CELL], cells[SCAN_STAT_FAULT_CELL]));
+    if (phases_compared[0] < 4 || phases_compared[1] < 4)
+      fail($sformatf("SCAN_MODE: sd_clk compared %0d times low and %0d high", phases_compared[0],
+                     phases_compared[1]));
   endtask
 
   // lane cycles of the last compressed sample, from the latest STATUS read
@@ -593,6 +746,10 @@ module spirula_tb;
             $display("FIGURE sustained_start_ns %0d", longint'($realtime));
           else
             $display("FIGURE sustained_end_ns %0d", longint'($realtime));
+        end
+        OP_CLEAR_TRIGGER: begin
+          clear_trigger_cycles = int'(argument);
+          clear_trigger_delay = int'(next_data());
         end
         OP_LIMIT: begin
           watchdog.set_limit(longint'(argument) * 1024);

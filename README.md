@@ -68,7 +68,8 @@ The project needs the `signoff` command of this machine (the project's sign-off)
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, mutants, flow through placement, early checks, floorplan checks (`.ci/run` calls it) |
+| `make ci` | the test command: bench, BSDL check, mutants, flow through placement, early checks, floorplan checks (`.ci/run` calls it) |
+| `make bsdl` | the BSDL from the RTL into `build/bsdl/`, checked through the TAP in SAMPLE/PRELOAD and EXTEST, then two spoiled copies that must fail |
 | `make test` | `signoff run signoff/spirula.toml --only lock,design,bench` |
 | `make cases` | regenerates the bench's stimulus and expected results from the model into `tests/cases/` |
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement (`flow/Makefile`) |
