@@ -13,6 +13,10 @@ proc eco_snapshot {} {
   }
   remove_fillers
   global_route -start_incremental
+  # With global-route parasitics, insert_buffer legalises each new buffer, which crashed with a
+  # floating-point exception in the placer's macro check until the placer had been set up here.
+  # The routed placement is legal, so nothing moves.
+  detailed_placement
 }
 
 proc eco_reroute {name {drc_report ""}} {
