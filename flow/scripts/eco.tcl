@@ -90,12 +90,45 @@ if {$pass eq "setup"} {
 
   if {($repair_setup || $electrical > 0 || $repair_clock) && $::env(ECO_REPAIR)} {
     eco_snapshot
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Slow drivers on failing paths
+    # repair_timing on extracted parasitics could not rebuffer these nets (RSZ-0075 in run r12):
+    # a weak gate drives a detour of up to 1 mm round a macro row with 3 ns of slew. Each output
+    # on a path within the setup margin and slower than the flow's slew gets a strong buffer
+    # beside its gate. They are picked on the extracted parasitics: global routes read these
+    # paths 1.6 ns better (run r14, -0.399 against -2.005 ns), so picked later they were none.
+    set drivers {}
+    foreach path [find_timing_paths -path_delay max -slack_max $::env(ECO_SETUP_MARGIN) -group_path_count 500 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $::env(ECO_MAX_SLEW)} continue
+        # pads and the nets to them stay as they are
+        if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} continue
+        if {![[[$db_pin getInst] getMaster] isCore] || [[$db_pin getNet] isDoNotTouch]} continue
+        if {[lsearch -exact $drivers [get_full_name $pin]] < 0} {
+          lappend drivers [get_full_name $pin]
+        }
+      }
+    }
+    set index 0
+    foreach name $drivers {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_full_name $net] -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_drive_$index -net_name eco_drive_${index}_net
+      incr index
+    }
+    puts "eco: $index slow drivers on failing paths buffered"
+
     # Repair works on the global routes of the routed nets, which follow their detours round the
     # macros, so that the nets it makes carry wires too. On the extracted parasitics alone
     # repair_design saw its new nets without wires (EST-0027) and left buf_1 and buf_2 on nets
     # that extraction then found at 300 to 530 fF (run r13).
     estimate_parasitics -global_routing
-    set dbu [$block getDbUnitsPerMicron]
     set index 0
     source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
     foreach name $slow_clock_nets {
@@ -134,35 +167,6 @@ if {$pass eq "setup"} {
     set_propagated_clock [all_clocks]
     puts [format "eco: setup WNS %.3f ns after repair_design" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 
-    # Slow drivers on failing paths
-    # repair_timing on extracted parasitics could not rebuffer these nets (RSZ-0075 in run r12):
-    # a weak gate drives a detour of up to 1 mm round a macro row with 3 ns of slew. Each output
-    # on a failing path slower than the flow's slew gets a strong buffer beside its gate.
-    set drivers {}
-    foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $::env(ECO_MAX_SLEW)} continue
-        # pads and the nets to them stay as they are
-        if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} continue
-        if {![[[$db_pin getInst] getMaster] isCore] || [[$db_pin getNet] isDoNotTouch]} continue
-        if {[lsearch -exact $drivers [get_full_name $pin]] < 0} {
-          lappend drivers [get_full_name $pin]
-        }
-      }
-    }
-    set index 0
-    foreach name $drivers {
-      set pin [get_pins $name]
-      set net [get_nets -of_objects $pin]
-      set loads [get_pins -of_objects $net -filter "direction == input"]
-      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
-      insert_buffer -buffer_cell $::env(ECO_DRIVE_BUFFER) -net [get_full_name $net] -load_pins $loads \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name eco_drive_$index -net_name eco_drive_${index}_net
-      incr index
-    }
-    puts "eco: $index slow drivers on failing paths buffered"
 
     # judged only once extracted
     estimate_parasitics -global_routing
