@@ -111,6 +111,13 @@ if {$pass eq "setup"} {
         }
       }
     }
+
+    # Repair works on the global routes of the routed nets, which follow their detours round the
+    # macros, so that the nets it makes carry wires too. On the extracted parasitics alone
+    # repair_design saw its new nets without wires (EST-0027) and left buf_1 and buf_2 on nets
+    # that extraction then found at 300 to 530 fF (run r13). The estimate is made before any
+    # buffer goes in, which global routing must see.
+    estimate_parasitics -global_routing
     set index 0
     foreach name $drivers {
       set pin [get_pins $name]
@@ -124,11 +131,6 @@ if {$pass eq "setup"} {
     }
     puts "eco: $index slow drivers on failing paths buffered"
 
-    # Repair works on the global routes of the routed nets, which follow their detours round the
-    # macros, so that the nets it makes carry wires too. On the extracted parasitics alone
-    # repair_design saw its new nets without wires (EST-0027) and left buf_1 and buf_2 on nets
-    # that extraction then found at 300 to 530 fF (run r13).
-    estimate_parasitics -global_routing
     set index 0
     source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
     foreach name $slow_clock_nets {
