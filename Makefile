@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/spirula.toml
 PYTHON ?= python3
 
-.PHONY: all cases test mutants flow place image early checks scan-shift reset-x bsdl layout-checks signoff ci clean
+.PHONY: all cases test mutants flow place image early checks scan-shift reset-x bsdl netlist-sims layout-checks signoff ci clean
 
 all: place
 
@@ -51,6 +51,13 @@ bsdl:
 	$(PYTHON) tests/bsdl/bsdl_check.py
 	$(PYTHON) tests/bsdl/bsdl_check.py --spoil input
 	$(PYTHON) tests/bsdl/bsdl_check.py --spoil output
+
+# memory BIST and the TAP on a routed netlist: the bench's cases and our own runs at zero delay,
+# our own runs with SDF at the slow and fast corners, and spoiled runs that must fail
+NETLIST ?= build/flow/final.v
+NETSIM_OUT ?= build/netsim
+netlist-sims:
+	$(PYTHON) tests/netlist/netlist_sim.py $(NETLIST) --out $(NETSIM_OUT)
 
 # utilisation and current density of the routed chip, from the whole sign-off run's reports,
 # then spoiled inputs that must fail

@@ -12,7 +12,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_${cells}.lib
 read_liberty $platform/lib/sg13g2_io_${io}.lib
 foreach macro {256x64 256x32 512x64 512x32} {
-  read_liberty $platform/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_${sram}.lib
+  read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_${sram}.lib
 }
 source $platform/setRC.tcl
 
@@ -23,4 +23,4 @@ set_load 10.0 [all_outputs]
 set_load 3.0 [get_ports tdo]
 
 read_spef $::env(SDF_SPEF)
-write_sdf -divider . -digits 4 -no_timestamp $::env(SDF_OUT)
+write_sdf -divider . -include_typ -digits 4 -no_timestamp $::env(SDF_OUT)
