@@ -106,7 +106,8 @@ proc high_fanout_nets {least} {
 # placement can put them on both sides of the engine channel: in run r13 a buf_16 at the centre
 # of six such sinks, 430 um apart, gave 263 ps at the typical corner against sign-off's 150 ps.
 # The sinks are split by place until each group spans at most the given distance, and each group
-# gets a buffer at its centre.
+# gets a buffer at its centre, as does a single group that lies further than that from its driver
+# (in run r14 a gated tree's leaf buffers stood 250 um from their flops, across a macro row).
 proc span_groups {items span} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -138,8 +139,25 @@ proc split_clock_net {net_name prefix span master} {
   set net [$block findNet $net_name]
   set sinks [net_sinks $net]
   set groups [span_groups $sinks [expr {$span * $dbu}]]
-  if {[llength $groups] < 2} {
-    return 0
+
+  # one group far from its driver, across a macro row for instance, gets a buffer too
+  if {[llength $groups] == 1} {
+    set driver [lsearch -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] {}]
+    if {$driver eq ""} {
+      return 0
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set x_sum 0
+    set y_sum 0
+    foreach sink $sinks {
+      incr x_sum [lindex $sink 1]
+      incr y_sum [lindex $sink 2]
+    }
+    set count [llength $sinks]
+    set distance [expr {abs($driver_x - $x_sum / $count) + abs($driver_y - $y_sum / $count)}]
+    if {!$found || $distance <= $span * $dbu} {
+      return 0
+    }
   }
   set index 0
   foreach group $groups {

@@ -82,6 +82,9 @@ source [file join [file dirname $::env(FUNC_SDC)] test_controls.tcl]
 foreach pin [concat $test_mode_pin $extest_pin $bsr_drive_pin] {
   unset_case_analysis $pin
 }
+# Weak gates on long wires read 1.6 ns worse extracted than on global routes (run r14), so the
+# slew is held to the ECO's limit already here.
+set_max_transition $::env(GRT_MAX_SLEW) [current_design]
 repair_design -cap_margin $::env(GRT_CAP_MARGIN) -slew_margin $::env(GRT_SLEW_MARGIN)
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]

@@ -22,9 +22,9 @@ foreach tie {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI} {
   repair_tie_fanout -separation 2 [get_lib_pins */$tie]
 }
 
-# Nets of very high fanout (the reset and scan enable trees) sit out the placer's own buffering
-# and are buffered by repair_design afterwards. Its buffering stopped on the reset net with
-# RSZ-2008 (wire step options empty) once the engines had their region.
+# Nets of high fanout sit out the placer's own buffering, which strings their loads in chains,
+# and get trees of their own after it. The placer's buffering had also stopped on the reset net
+# with RSZ-2008 (wire step options empty) once the engines had their region.
 set held_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getITermCount] > $::env(PLACE_HELD_FANOUT) && ![$net isDoNotTouch]} {
