@@ -83,8 +83,18 @@ foreach pin [concat $test_mode_pin $extest_pin $bsr_drive_pin] {
   unset_case_analysis $pin
 }
 # Weak gates on long wires read 1.6 ns worse extracted than on global routes (run r14), so the
-# slew is held to the ECO's limit already here.
+# slew is held to the ECO's limit already here. That pass runs on Steiner estimates first: on
+# global-route parasitics each new repeater routes its nets again (FastRoute's whole overflow check
+# for every one), and the pass had not finished its first iteration after 26 minutes (run r15).
+# The pass on the global routes then finds only the nets whose routes detour.
 set_max_transition $::env(GRT_MAX_SLEW) [current_design]
+estimate_parasitics -placement
+repair_design -cap_margin $::env(GRT_CAP_MARGIN) -slew_margin $::env(GRT_SLEW_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage grt_steiner_repair
 repair_design -cap_margin $::env(GRT_CAP_MARGIN) -slew_margin $::env(GRT_SLEW_MARGIN)
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
