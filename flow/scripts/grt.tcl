@@ -86,13 +86,15 @@ foreach pin [concat $test_mode_pin $extest_pin $bsr_drive_pin] {
 # slew is held to the ECO's limit already here. That pass runs on Steiner estimates first: on
 # global-route parasitics each new repeater routes its nets again (FastRoute's whole overflow check
 # for every one), and the pass had not finished its first iteration after 26 minutes (run r15).
-# The pass on the global routes then finds only the nets whose routes detour.
+# The pass on the global routes then finds only the nets whose routes detour. The nets that the
+# first pass makes have no routes, and an incremental route over them crashed the detailed placer
+# (SIGSEGV in GlobalRouter::addDirtyNet), so the chip is routed again whole after it.
 set_max_transition $::env(GRT_MAX_SLEW) [current_design]
 estimate_parasitics -placement
 repair_design -cap_margin $::env(GRT_CAP_MARGIN) -slew_margin $::env(GRT_SLEW_MARGIN)
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+  -congestion_report_file $reports/grt_congestion_steiner.rpt
 estimate_parasitics -global_routing
 report_stage grt_steiner_repair
 repair_design -cap_margin $::env(GRT_CAP_MARGIN) -slew_margin $::env(GRT_SLEW_MARGIN)
