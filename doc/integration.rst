@@ -453,6 +453,35 @@ not cover what the output cells capture from the core, the effect of MBIST_RUN b
 register (the main testbench runs the memory BIST), or the private SCAN_MODE steering (covered by
 the scan shift simulation). The file has not been read by a third-party BSDL tool.
 
+Hand-off views
+--------------
+
+``make -C flow handoff`` writes the views of the final database into ``build/flow/handoff/``,
+each from committed scripts (``flow/scripts/handoff*.tcl``); none of them is committed.
+
+==========================  ==========================================================================
+file                        contents
+==========================  ==========================================================================
+``spirula.gds``             the whole chip as the GDS stage streams it: the kit's cell, pad and
+                            SRAM layouts, the seal ring and the metal and active fill
+``spirula.lef``             abstract of the chip (``write_abstract_lef``), occupied layers bloated
+``spirula.v``               netlist without the filler and decoupling cells, for simulation and
+                            timing
+``spirula_physical.v``      netlist with every instance and the supply connections, for LVS and
+                            power
+``spirula_MODE.sdc``        the constraints of each mode (func, mbist, shift, bscan, capture) as
+                            sign-off reads them, from ``constraints/MODE.sdc`` on the final
+                            database with propagated clocks, written out flat, one session a mode
+``spirula_CORNER.spef``     parasitics at slow (maximum RC), typical and fast (minimum RC), extracted
+                            with the kit's rules and the capacitance scaled as sign-off scales it
+``spirula_CORNER.lib``      timing model of the chip at each corner (``write_timing_model`` under
+                            mode func), one session a corner, since a session with several corners
+                            gives the fast model the slow clock-to-output
+==========================  ==========================================================================
+
+The IR drop and current density of each rail and layer come from the sign-off run on the same
+database, not from the flow; see the run record named in the README.
+
 Known limits of this build
 --------------------------
 

@@ -150,14 +150,21 @@ gds: eco
 	  --outputs $(BUILD)/final.gds \
 	  -- $(PYTHON_EXE) $(SCRIPTS)/gds.py $(BUILD)/final.def $(BUILD)/final.gds $(SYNTH_TOP)
 
-# hand-off views, the Liberty one corner a session
+# hand-off views, the constraints one mode a session and the Liberty one corner a session
+HANDOFF_MODES = func mbist shift bscan capture
 handoff: eco gds
 	@$(STAGE) handoff --variables FUNC_SDC \
 	  --inputs $(BUILD)/final.odb $(BUILD)/final_slow.spef $(BUILD)/final_typ.spef $(BUILD)/final_fast.spef \
 	    $(SDC_INPUTS) $(SCRIPTS)/handoff.tcl $(SCRIPTS)/libs.tcl \
-	  --outputs $(BUILD)/handoff/spirula.lef $(BUILD)/handoff/spirula.v $(BUILD)/handoff/spirula.sdc \
+	  --outputs $(BUILD)/handoff/spirula.lef $(BUILD)/handoff/spirula.v $(BUILD)/handoff/spirula_physical.v \
 	    $(BUILD)/handoff/spirula_slow.spef $(BUILD)/handoff/spirula_typ.spef $(BUILD)/handoff/spirula_fast.spef \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/handoff.tcl
+	@for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_MODE=$$mode $(STAGE) handoff_sdc_$$mode --variables FUNC_SDC HANDOFF_MODE \
+	    --inputs $(BUILD)/final.odb $(SDC_INPUTS) $(SCRIPTS)/handoff_sdc.tcl $(SCRIPTS)/libs.tcl \
+	    --outputs $(BUILD)/handoff/spirula_$$mode.sdc \
+	    -- $(OPENROAD_LAYOUT) $(SCRIPTS)/handoff_sdc.tcl || exit 1; \
+	done
 	@for corner in slow typ fast; do \
 	  HANDOFF_CORNER=$$corner $(STAGE) handoff_$$corner --variables FUNC_SDC HANDOFF_CORNER \
 	    --inputs $(BUILD)/final.odb $(BUILD)/final_$$corner.spef $(SDC_INPUTS) $(SCRIPTS)/handoff_liberty.tcl \
