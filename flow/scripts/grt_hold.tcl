@@ -12,13 +12,17 @@ set_dont_use $::env(SYNTH_DONT_USE)
 source $::env(FLOW_DIR)/scripts/route_layers.tcl
 
 # The routes of the setup session are made again; the macro obstructions are in the database.
+# Hold is repaired on Steiner estimates and the chip routed again whole after it. On global-route
+# parasitics every hold buffer routed its neighbourhood again (GlobalRouter::updateDirtyRoutes),
+# and the pass had not ended after 25 minutes (run r16). Hold paths are short, the routed and
+# extracted hold is judged again at routing, and the ECO repairs what is left there.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+detailed_placement
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/grt_congestion_hold.rpt
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_final.rpt
+report_stage grt_held
 
 # antennas
 repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) \
