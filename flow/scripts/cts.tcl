@@ -129,7 +129,8 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -buf_list $::env(CTS_BUFFERS) -apply_ndr none -dont_use_dummy_load
+  -buf_list $::env(CTS_BUFFERS) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
+  -apply_ndr none -dont_use_dummy_load
 
 # Fanout of the tree
 # The tree builder can leave a buffer with more than 8 loads, which the kit's Liberty forbids on

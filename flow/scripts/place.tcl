@@ -43,6 +43,55 @@ foreach name $held_nets {
   [[ord::get_db_block] findNet $name] setDoNotTouch 0
 }
 
+# Neighbouring loads share a tie cell
+# One tie a load gave 3,769 tiehi cells on the reset pins of flops without a reset (27,400 um2,
+# 2.3% of the cell area, run r16). Ties whose places fall in one square of PLACE_TIE_SQUARE um are
+# merged, up to PLACE_TIE_LOADS loads on the tie that is kept.
+proc share_ties {master square most} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set side [expr {round($square * $dbu)}]
+  set buckets [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    lassign [$inst getLocation] x y
+    dict lappend buckets "[expr {$x / $side}],[expr {$y / $side}]" $inst
+  }
+  set before 0
+  set removed 0
+  dict for {key insts} $buckets {
+    incr before [llength $insts]
+    for {set first 0} {$first < [llength $insts]} {incr first $most} {
+      set group [lrange $insts $first [expr {$first + $most - 1}]]
+      set keeper [lindex $group 0]
+      set keep_net [[lindex [$keeper getITerms] 0] getNet]
+      foreach iterm [$keeper getITerms] {
+        if {[$iterm isOutputSignal]} { set keep_net [$iterm getNet] }
+      }
+      foreach tie [lrange $group 1 end] {
+        foreach iterm [$tie getITerms] {
+          if {![$iterm isOutputSignal]} continue
+          set net [$iterm getNet]
+          if {$net eq "NULL"} continue
+          foreach load [$net getITerms] {
+            if {[$load getInst] ne $tie} {
+              $load disconnect
+              $load connect $keep_net
+            }
+          }
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $net
+          incr removed
+        }
+      }
+    }
+  }
+  puts "place: $master, $before cells, $removed merged into neighbours in squares of $square um"
+}
+foreach master {sg13g2_tiehi sg13g2_tielo} {
+  share_ties $master $::env(PLACE_TIE_SQUARE) $::env(PLACE_TIE_LOADS)
+}
+
 # trees for the nets of very high fanout
 source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
 set index 0
