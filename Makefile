@@ -68,11 +68,11 @@ layout-checks:
 	@if $(PYTHON) tests/layout/current_density.py --spoil; then echo "current density passed a spoiled input"; exit 1; fi
 
 # every result from the committed files: the flow to the GDS and hand-off, the whole sign-off run,
-# and the project's own checks
+# the project's own checks, the BSDL and the netlist runs of memory BIST and the TAP
 signoff:
 	$(MAKE) -C flow all handoff
 	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) scan-shift reset-x layout-checks
+	$(MAKE) scan-shift reset-x layout-checks bsdl netlist-sims
 
 ci: test bsdl mutants place early checks
 	@echo "ci: every step passed"

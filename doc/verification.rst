@@ -319,8 +319,11 @@ What is not covered
   closely enough to place that trigger from the pins, so no run provokes it.
 - The lane cycles in STATUS are not checked after ``rst_n`` or MBIST until a window cell has been
   compressed, because the specification gives no value for that interval.
-- The time MBIST_RUN takes is bounded (48,000 cycles) but not measured, because no pin shows the
-  end of the march and leaving the instruction aborts it.
+- The bench bounds the time MBIST_RUN takes (48,000 cycles) but does not measure it, because no
+  pin shows the end of the march and leaving the instruction aborts it. It was measured at the
+  pins of the r13 netlist by ``make netlist-sims``, by repeating the run with shorter waits:
+  3,784 ``tck`` cycles at 10 MHz, or 43,594 ``clk`` cycles (run record "Netlist runs of memory BIST
+  and the TAP on r13").
 - After an aborted march the bench checks ``all done`` and that the last macro, which the early
   abort never reaches, does not read done. The other per-macro fields are not checked.
 - Soundings are bin means after a median filter, so an error in one cell that moves no bin's mean

@@ -75,10 +75,11 @@ The project needs the `signoff` command of this machine (the project's sign-off)
 | `make place` | synthesis, floorplan, scan replacement, power grid and placement (`flow/Makefile`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make checks` | the floorplan and scan check, and the same check on spoiled copies, which must fail |
-| `make signoff` | every stage to the GDS and hand-off views, the whole sign-off run, then the project's own checks |
+| `make signoff` | every stage to the GDS and hand-off views, the whole sign-off run, then the project's own checks, the BSDL check and the netlist runs |
 | `make scan-shift`, `make reset-x` | the project's own scan shift and four-state reset simulations, each with a spoiled copy that must fail |
 | `make layout-checks` | utilisation of the routed chip against 52% and current density of the grid against 56% of the DC limit, from the whole sign-off run's reports, each with a spoiled input that must fail |
-| `make -C flow all handoff` | the flow alone, from synthesis to the GDS, the layout picture and the hand-off views in `build/flow/handoff/` |
+| `make -C flow all handoff` | the flow alone, from synthesis to the GDS, the layout picture and the hand-off views in `build/flow/handoff/` (GDS, LEF, two netlists, the SDC of each mode, SPEF and Liberty at each corner) |
+| `make netlist-sims` | memory BIST (every macro passing, then a planted fault read back through the TAP) and the TAP runs on the routed netlist, at zero delay and with SDF at the slow and fast corners, then spoiled runs that must fail |
 
 ## Layout of the repository
 
