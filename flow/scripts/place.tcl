@@ -88,9 +88,8 @@ proc share_ties {master square most} {
   }
   puts "place: $master, $before cells, $removed merged into neighbours in squares of $square um"
 }
-foreach master {sg13g2_tiehi sg13g2_tielo} {
-  share_ties $master $::env(PLACE_TIE_SQUARE) $::env(PLACE_TIE_LOADS)
-}
+# The 14 tielo cells stay one a load: the scan stitch finds each chain's tail by its own tie.
+share_ties sg13g2_tiehi $::env(PLACE_TIE_SQUARE) $::env(PLACE_TIE_LOADS)
 
 # trees for the nets of very high fanout
 source $::env(FLOW_DIR)/scripts/fanout_tree.tcl
