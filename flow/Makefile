@@ -31,9 +31,9 @@ LAYOUT_SCRIPTS = $(SCRIPTS)/corners.tcl $(SCRIPTS)/stage_report.tcl
 CTS_INPUT ?= stitch
 
 .PHONY: all synth floorplan scan pdn place timing image check ci ci-checks check-fails lanes record clean stitch
-.PHONY: cts grt route eco gds handoff image-routed timing-cts timing-grt timing-route timing-final timing-capture
+.PHONY: cts grt route eco gds handoff image-routed congestion-map timing-cts timing-grt timing-route timing-final timing-capture
 
-all: synth floorplan scan pdn place timing image check stitch cts timing-cts grt timing-grt route timing-route eco timing-final gds image-routed
+all: synth floorplan scan pdn place timing image check stitch cts timing-cts grt timing-grt route timing-route eco timing-final gds image-routed congestion-map
 
 synth:
 	@mkdir -p $(BUILD)
@@ -178,6 +178,16 @@ image-routed: eco
 	  --inputs $(BUILD)/final.def $(SCRIPTS)/image.py \
 	  --outputs $(BUILD)/spirula_routed.png \
 	  -- $(PYTHON_EXE) $(SCRIPTS)/image.py $(BUILD)/final.def $(BUILD)/spirula_routed.png
+
+# congestion map of the global routes: the fullest routing layer of each gcell
+congestion-map: grt
+	@CONGESTION_DB=$(BUILD)/grt.odb CONGESTION_TABLE=$(BUILD)/reports/grt_gcells.txt \
+	  CONGESTION_LAYERS="$(filter-out 0.% 1,$(GRT_LAYER_ADJUSTMENTS))" $(STAGE) congestion_map \
+	  --variables ROUTE_SIGNAL_LAYERS GRT_LAYER_ADJUSTMENTS \
+	  --inputs $(BUILD)/grt.odb $(SCRIPTS)/congestion_dump.tcl $(SCRIPTS)/congestion_map.py \
+	  --outputs $(BUILD)/spirula_congestion.png \
+	  -- sh -c '$(OPENROAD_RUN) $(SCRIPTS)/congestion_dump.tcl && \
+	    $(PYTHON) $(SCRIPTS)/congestion_map.py $(BUILD)/reports/grt_gcells.txt $(BUILD)/spirula_congestion.png $(GRT_LAYER_ADJUSTMENTS)'
 
 # timing of a layout database at each corner, one session a corner as sign-off reads it, on
 # extracted parasitics where the stage wrote them (second argument)
