@@ -182,6 +182,27 @@ if {$pass eq "setup"} {
     extract_corners $build/eco_setup
     puts [format "eco: setup WNS %.3f ns extracted" [expr {[sta::worst_slack_cmd max] * 1e9}]]
     eco_worst setup max
+
+    # Rounds of gate sizing on the extracted parasitics
+    # Repair on global routes read r16's routed chip +0.049 ns, and the extraction at maximum RC
+    # then read -0.182 ns. Resizing keeps every wire, so it can work on the extracted parasitics
+    # themselves, where buffering could not (RSZ-0075). The scan flops may take their stronger
+    # twin here: the worst path of r16 started on an sdfrbpq_1 driving a tree's root at 0.67 ns.
+    for {set round 1} {$round <= $::env(ECO_SIZING_ROUNDS) && [sta::worst_slack_cmd max] < 0} {incr round} {
+      eco_snapshot
+      unset_dont_use [get_lib_cells */sg13g2_sdfrbpq_2]
+      repair_timing -setup -setup_margin $::env(ECO_SIZING_MARGIN) -skip_buffering -skip_gate_cloning \
+        -skip_last_gasp
+      set_dont_use [get_lib_cells */sg13g2_sdfrbpq_2]
+      puts [format "eco: sizing round %d, setup WNS %.3f ns before routing" $round \
+        [expr {[sta::worst_slack_cmd max] * 1e9}]]
+      detailed_placement
+      eco_reroute eco_setup_size$round $reports/eco_setup_drc.rpt
+      write_db $build/eco_setup.odb
+      extract_corners $build/eco_setup
+      puts [format "eco: sizing round %d, setup WNS %.3f ns extracted" $round [expr {[sta::worst_slack_cmd max] * 1e9}]]
+      eco_worst setup max
+    }
   } elseif {$repair_setup || $electrical > 0 || $repair_clock} {
     puts "eco: repair turned off (ECO_REPAIR 0); it would run repair_design for $electrical\
       violations and setup repair $repair_setup"

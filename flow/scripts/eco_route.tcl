@@ -5,7 +5,7 @@ proc eco_snapshot {} {
   set block [ord::get_db_block]
   set ::eco_locations [dict create]
   foreach inst [$block getInsts] {
-    dict set ::eco_locations [$inst getName] [$inst getLocation]
+    dict set ::eco_locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   set ::eco_pins [dict create]
   foreach net [$block getNets] {
@@ -50,8 +50,9 @@ proc eco_reroute {name {drc_report ""}} {
     if {!$changed} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
+        # a resized cell has other pin shapes at the same place
         if {![dict exists $::eco_locations [$inst getName]] ||
-            [dict get $::eco_locations [$inst getName]] ne [$inst getLocation]} {
+            [dict get $::eco_locations [$inst getName]] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
           set changed 1
           break
         }
