@@ -120,7 +120,7 @@ route: grt
 
 # final.odb is the routed database after the ECO, which repairs nothing when nothing is left:
 # a setup pass at the slow corner alone, a hold pass of the scan paths under mode shift, then a
-# hold pass at both corners
+# hold pass at both corners with the last single-pin fixes in its session (eco_last.tcl)
 eco: route timing-route
 	@ECO_PASS=setup STA_CORNERS=slow $(STAGE) eco_setup --prefixes ECO_ PEX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
@@ -136,13 +136,13 @@ eco: route timing-route
 	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/eco_test.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
-	@ECO_PASS=hold ECO_HOLD_INPUT=eco_test $(STAGE) eco --prefixes ECO_ PEX_ \
+	@ECO_PASS=hold ECO_HOLD_INPUT=eco_test $(STAGE) eco --prefixes ECO_ PEX_ FIX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
 	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
 	  --inputs $(BUILD)/eco_test.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_last.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final_slow.spef $(BUILD)/final_typ.spef $(BUILD)/final_fast.spef $(BUILD)/final.v \
-	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
+	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco_last.tcl
 
 gds: eco
 	@$(STAGE) gds --prefixes GDS_ \
