@@ -488,13 +488,14 @@ Known limits of this build
 * The chip is built with one lane, so the longest replica is 128 taps. A REPLICA packet with
   more taps is dropped and sets PKT_ERROR. The requirements' peak-power workload names a
   256-tap replica, which would need two lanes.
-* The design is not signed off. In r13, setup at the slow corner misses by 0.956 ns on the MBIST
-  collar control net and recovery by 0.449 ns on the reset tree, four clock pins are over 150 ps
-  of slew, and DRC and LVS were not run. These figures are to be read again from the final run.
-* With the delays of r13 at the slow corner, MBIST reports five macros failing at 115.2 MHz and
-  passes with ``clk`` at 9.7 ns (103 MHz). Until setup is closed, a memory test at high
-  temperature or low supply must run ``clk`` at or below that frequency, or its failures cannot
-  be told from faulty memories.
+* The design is not signed off. In r19 (``signoff run --only``), setup, recovery and TDO are met
+  in every mode at the slow corner, but hold misses by 0.095 ns at the fast corner on one scan
+  link, eight SRAM pins are over their Liberty slew or capacitance, the ``trig_done`` and
+  ``stat_fault`` registers are clocked 0.61 ns apart at the slow corner, and sign-off's DRC and
+  LVS were not run. These figures are to be read again from the final run.
+* With the delays of r13 at the slow corner, MBIST reported five macros failing at 115.2 MHz and
+  passed with ``clk`` at 9.7 ns (103 MHz). r13 missed setup by 0.956 ns; r19 meets it, and its
+  netlist has not yet been simulated with delays.
 * ``tck`` must stay at or below a quarter of the ``clk`` frequency, and ``clk`` must run for
   MBIST, for the STATUS clear and for the release of ``rst_n``.
 * The scan capture mode is timed at 25 MHz like shift. No ATPG patterns exist yet.

@@ -9,56 +9,67 @@ range cell by vernier against the previous ping's phase history, and sends binne
 macros and an IEEE 1149.1 TAP with boundary scan, memory BIST and scan access through the bus
 pads.
 
-![routed chip, r13](doc/images/spirula_routed_r13.png)
+![routed chip, r19](doc/images/spirula_routed_r19.png)
 
-*The routed chip of run r13: pad ring with bond pads, the delay-line and replica rows at the top with the compression lane between them, the echo and phase-history rows at the bottom with the engines in the 430 um channel between them, and the binner above row D.*
+*The routed chip of run r19: pad ring with bond pads, the delay-line and replica rows at the top with the compression lane between them, the echo and phase-history rows at the bottom with the engines in the 430 um channel between them, and the binner above row D.*
 
 ## State
 
 The RTL, the reference model, the testbench and the whole flow run on the full chip, and CI holds
-the part up to placement. The design is **not signed off**.
+the part up to placement. The design is **not signed off**: no whole sign-off run has been made
+since r12.
 
-The last whole sign-off run (`signoff run signoff/spirula.toml -j 10 --record`) was made on run
-r12 and ended `SIGNOFF OPEN`: 22 checks pass, and gatesim, rtl, drc, slack, clocks, electrical and
-sdc are open, every miss a row of `signoff/pending` with its figure. Run r13 then took the same
-RTL through the flow of commits 20e1f7f and d9a1920 (a taller engine channel, synthesis without
-FSM recoding, a clock-slew and margin ECO, a bench that waits for reset to act, and the
-window-by-window metal fill). Checked by `signoff run --only` (every check but mutants, DRC and LVS), r13 meets hold in every mode and corner, passes the gate-level runs and the RTL comparison, and misses setup at the slow corner by 0.956 ns (from 1.900 ns) and recovery by 0.449 ns; clock slew, electrical limits and the capture mode's constraint items are still open. No whole run has been made on r13.
+The RTL is frozen at commit 27f4cf2. Run r19 took it through the flow of commit e26acbe (trees
+for every net of over 48 loads, the 0.8 ns slew pass on Steiner estimates before global route,
+tie cells shared by neighbouring loads, a clock tree of `buf_4` and `buf_8`, per-corner
+parasitics scaled as sign-off scales them, and rounds of gate sizing on those parasitics in the
+ECO), from synthesis to the GDS and the hand-off views. Checked by `signoff run --only` with every check but mutants, drc and lvs (`-j 10`, on the r19
+database built at e26acbe), r19 passes 23 checks: setup and recovery at the slow corner in every
+mode (+0.033 ns), clock slew at the typical corner (93 ps at most), gate-level runs, the RTL
+comparison, routing, antennas, IR drop, power and both goals. Three stay open, each a row of
+`signoff/pending`: hold, short by 0.095 ns at the fast corner on one scan link; the electrical
+limits of eight SRAM pins; and the output skew of the two `clk` port registers (0.61 ns against
+0.5). The ECO's last single-pin fixes for the first two (commit 27e77c0) are not yet in a
+completed run. The kit's DRC deck, run by its own script on the GDS of r16 (the same grid and
+fill), passes every main table and density but for the bond pads' Pad.fR markers, which sign-off
+does not count, and 9,728 off-grid Metal1 pin shapes at the SRAM pins, not yet traced; its extra
+rules had not finished. The sign-off run's drc and lvs checks have not been run on r19.
 
-The RTL is frozen at commit 27f4cf2, the RTL of runs r12 and r13. A later RTL change needs a
-reason from a report, a review or a failing test.
+A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The r12 column is the whole sign-off run on r12 (database and GDS of run r12, repository at
-85f98e4), summarised in `runs/r12_full_pass.rst`. The r13 column is the flow's own figures and
-`signoff run --only` with every check but mutants, drc and lvs on the r13 database
-(`runs/r13_engine_channel.rst`); mutants come from CI's clone, and DRC and LVS were not run on r13.
+The r13 column is `signoff run --only` with every check but mutants, drc and lvs on r13's
+database (`runs/r13_engine_channel.rst`). The r19 column is `signoff run --only` on r19's
+database (every check but mutants, drc and lvs), with the repository at e26acbe for the flow and
+the run; the flow's own figures are marked as such (`runs/r19_area_closure.rst`). Mutants are
+from `signoff run --only mutants` on the same commit's RTL.
 
-| target | requirement | r12, whole sign-off run | r13 |
+| target | requirement | r13 | r19 |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.680 ns) at slow_1p08V_125C, 5% OCV, 260 ps | **missed**: setup -1.900 ns in func, mbist and bscan (maximum RC, 25 endpoints, the angle solver's detours round row D) | **missed**: setup -0.956 ns (49 endpoints, an MBIST collar control net on weak buffers) and recovery -0.449 ns (23 endpoints, the reset tree); flow: -0.327 ns at nominal RC |
-| hold | every mode, every corner | func, mbist, bscan met; shift and capture -0.120 ns at fast_1p32V_m40C (2 scan-input paths) | met in every mode and corner (+0.0002 ns at fast) |
-| TDO | 45 ns each way against `tck`, 3 pF | met (flow: +0.108 ns at the slow corner) | met (flow: +0.108 ns) |
-| clock slew | 150 ps at typ_1p20V_25C | **missed**: 28 pins over, worst 344 ps | **missed**: 4 pins over, worst 263 ps |
-| electrical | Liberty's slew, capacitance and fanout | **missed**: 68 slew pins at slow (2.953 ns against 2.507), up to 54 drivers over 300 fF, one SRAM input over its slew at typical and fast | **missed**: 103 slew pins at slow (3.243 ns against 2.507), 44 drivers over 300 fF, one SRAM address over its slew at typical |
-| RTL against netlist | every register and macro input equal | **missed**: 429 registers and 596 macro inputs differ (MBIST state re-encoded) | pass (FSM encodings kept in synthesis) |
-| gate-level runs | every run on both netlists from three random starts and all ones | **missed**: every run fails from start 2 at time 0, before reset acts; the other starts pass | pass on both netlists from every start (the bench waits for reset to act) |
-| routing | no router violation, no antenna violation, signals up to TopMetal1 | pass | pass (0 router violations, 0 antenna nets after the ECO) |
-| DRC | the kit's decks, extra rules and density included | **missed**: 11 of 14 items; metal density windows (46 markers), Metal2 at 34.98%, slits, a notch and overlapping TopVia2 at the pad straps | not run; the window fill clears the density items on r12's GDS (the kit's density deck then reports nothing); the pad-strap items remain, and the fingered straps that clear them (commit after r13) are not yet through the flow |
-| LVS | every pin and port on its net | pass (SRAMs, pads and bond pads as black boxes) | not run |
-| static IR drop | 1.6% at peak (2% at 1.25 x peak) | 0.14% on VDD (1.70 mV) and VSS (1.66 mV) | 0.13% on VDD (1.55 mV) and VSS (1.53 mV) |
-| current density | 56% of the LEF DC limit at peak | 21.2% (`make layout-checks`) | 16.9% (Metal1), `make layout-checks` |
-| power | at the sustained workload | 39.98 mW at typ_1p20V_25C | 40.69 mW |
-| utilisation | 52% of the routed design | 51.17% | 51.14% |
-| die | 34 south pads set the width | 3,405 x 2,408 um die, 2,685 x 1,682 um core | same |
-| cells | about 32,000 (ceiling 64,000) | 41,769 synthesised without ABC's buffers at LANES = 1; 61,753 routed | 41,802 synthesised; 62,085 routed |
-| lane cycles a sample | at most 1,024 | 1,024 | same RTL |
-| coverage | 90% of lines and branches | 97.3% of lines, 93.9% of branches | same (97.3%, 93.9%) |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 (CI's clone of 20e1f7f) |
-| scan | eight chains from `sb_data` to `sd_data`, BSR in Shift-DR | 8 chains of 1,059 to 1,060 flops; 0011 through every chain and the BSR (`make scan-shift`) | 8 chains of 1,058 to 1,059 flops; 0011 through every chain and the BSR |
-| reset | no control output unknown after reset | 0 unknown of 2,396 samples (`make reset-x`) | same RTL |
-| peak-power workload | 256-tap replica | open: one lane takes at most 128 taps; the workload runs the full 128-tap replica | same |
+| core clock | 115.2 MHz (8.680 ns) at slow_1p08V_125C, 5% OCV, 260 ps | **missed**: setup -0.956 ns (49 endpoints, an MBIST collar control net on weak buffers) and recovery -0.449 ns (23 endpoints, the reset tree) | met in every mode: setup +0.033 ns (func, mbist, bscan), +0.103 ns (shift, capture); recovery met |
+| hold | every mode, every corner | met in every mode and corner (+0.0002 ns at fast) | **missed** by 0.095 ns at fast_1p32V_m40C and 0.048 ns at typ_1p20V_25C in every mode, one endpoint (`u_median_bin.depth_clamped[3]` to `divide_across_dividend[15]/SCD`); met at slow (+0.025 ns) |
+| TDO | 45 ns each way against `tck`, 3 pF | met (flow: +0.108 ns) | met in every mode: +0.103 ns at slow_1p08V_125C, maximum RC (`tdo_o` to `tdo`) |
+| clock slew | 150 ps at typ_1p20V_25C | **missed**: 4 pins over, worst 263 ps | met: 93 ps at most |
+| clock port skew | `clk` port registers within 0.5 ns | met | **missed**: 0.612 ns in func and mbist at slow (`stat_fault_func` clocked at 2.522 ns, the pair's mean 3.134); met at typical and fast |
+| electrical | Liberty's slew, capacitance and fanout | **missed**: 103 slew pins, 44 drivers over 300 fF, one SRAM address over its slew at typical | **missed** on SRAM pins only: 7 data inputs of `u_dl0` over slew at slow (0.735 ns against 0.595), `A_DIN[50]` at typical (0.488 against 0.476), `u_dl1 A_DOUT[45]` at 75 fF (64 allowed) |
+| RTL against netlist | every register and macro input equal | pass | pass |
+| gate-level runs | every run on both netlists from three random starts and all ones | pass | pass (16 of 16 items) |
+| routing | no router violation, no antenna violation, signals up to TopMetal1 | pass | pass (0 router violations, 0 opens, 0 shorts) |
+| DRC | the kit's decks, extra rules and density included | not run | sign-off's drc not run on r19. The kit's deck by its own `run_drc.py` on r16's GDS (same grid and fill): every main table and density pass but Pad.fR (876, the kit's bond pad against its I/O cell, not counted by sign-off) and offgrid (9,728 Metal1 pin shapes at SRAM pins, not yet traced); extra rules unfinished; the grid's TV2, TM2 and Slt tables pass |
+| LVS | every pin and port on its net | not run | not run to the end in this session |
+| static IR drop | 1.6% at peak (2% at 1.25 x peak) | 0.13% | 0.12% on VSS (1.44 mV) and VDD |
+| current density | 56% of the LEF DC limit at peak | 16.9% | 17.4% (Metal1, VSS), `make layout-checks` |
+| power | at the sustained workload | 40.69 mW | 34.08 mW at typ_1p20V_25C (clock 10.1 mW) |
+| utilisation | 52% of the routed design | 51.14% | 50.77% (`make layout-checks`) |
+| die | at most 8,200,000 um2 (goal) | 3,405 x 2,408 um | 3,405 x 2,407.86 um, 8,198,763 um2; core 2,684.64 x 1,682.10 um, 445 rows fixed |
+| cells | about 32,000 (ceiling 64,000) | 41,802 synthesised; 62,085 routed | 52,766 in the synthesised netlist (sign-off's count); 63,726 placed and routed |
+| lane cycles a sample | at most 1,024 (goal) | 1,024 | 1,024 |
+| coverage | 90% of lines and branches | 97.3%, 93.9% | 97.8% of lines, 94.5% of branches |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | 30 of 30, 20 of 20 |
+| scan | eight chains from `sb_data` to `sd_data`, BSR in Shift-DR | 8 chains of 1,058 to 1,059 flops | 8 chains of 1,058 to 1,059 flops; 0011 through every chain and the BSR (`make scan-shift`), both spoiled copies fail |
+| reset | no control output unknown after reset | 0 unknown of 2,396 samples | same (`make reset-x` on e26acbe), the spoiled copy fails |
+| peak-power workload | 256-tap replica | open: one lane takes at most 128 taps | same |
 
 ## Building and testing
 
@@ -98,33 +109,28 @@ The project needs the `signoff` command of this machine (the project's sign-off)
 ## Open items
 
 Closed: the specification and review table, the reference model, the RTL of every unit at full
-size (frozen), the self-checking bench with coverage and mutants passing, constraints by mode, the
-flow from synthesis to a sealed and filled GDS with hand-off views, scan chains with their own
-shift simulation, a whole sign-off run on the routed chip (r12, `SIGNOFF OPEN`), and on r13 the
-gate-level runs, the RTL comparison and hold in every mode. Open, each a row of `signoff/pending`
-with its figure:
+size (frozen), the self-checking bench with coverage and every mutant caught, constraints by
+mode with capture beside shift, the flow from synthesis to a sealed and filled GDS with the
+hand-off views, scan chains with their own shift simulation, the BSDL checked through the TAP,
+netlist runs of MBIST and the TAP (on r13), and on r19 setup, recovery and removal in every mode,
+clock slew, TDO, gate-level runs, the RTL comparison, routing, antennas, power, IR drop, current
+density, utilisation and both goals. Open, each a row of `signoff/pending` with its figure:
 
-- Setup at the slow corner misses by 0.956 ns on r13 (49 endpoints), worst on a control net of the
-  MBIST collars that repair_design buffered at placement with `buf_1` and `buf_2` up to 529 fF,
-  and recovery by 0.449 ns on the reset tree, built of `buf_1` chains after placement. The same
-  trees give 103 pins over Liberty's slew and 44 drivers over 300 fF; why the ECO's repair_design
-  left them is the next thing to read.
-- 4 clock pins exceed 150 ps of slew at the typical corner (263 ps at most), on the angle solver's
-  divider registers above row D.
-- DRC (r12's GDS, whole run): the pad straps of the power grid are wider than 30 um without slits,
-  leave three TopMetal2 notches and drop TopVia2 arrays onto the grid's own. `flow/scripts/pdn.tcl`
-  now draws them as fingers of at most 20 um with their own vias, but that grid has only been
-  checked up to the power-grid stage (the top-metal rules, by a KLayout script of its own), not
-  through the flow. The density items are cleared by the GDS stage's window fill on r12's GDS; DRC
-  and LVS have not been run on r13.
-- Capture mode is timed at its 40 ns clock, but the locked limits name no such mode and hold its
-  clock to the functional period, so its four constraint items fail.
+- Hold misses by 0.095 ns at the fast corner (0.048 ns at typical) on one scan link,
+  `u_median_bin.depth_clamped[3]` to `divide_across_dividend[15]/SCD`, left after the ECO's hold
+  pass.
+- Seven data inputs of the SRAM `u_dl0` reach 0.735 ns of slew at the slow corner against their
+  Liberty limit of 0.595 ns (one also at typical), and `u_dl1`'s output `A_DOUT[45]` drives 75 fF
+  against 64.
+- The two `clk` port registers (`trig_done` and `stat_fault`) are clocked 0.61 ns apart at the
+  slow corner, against 0.5 ns.
+- The ECO's last single-pin fixes for the first two items (`flow/scripts/eco_last.tcl`, commit
+  27e77c0) are not yet in a completed run.
+- DRC and LVS: sign-off's drc and lvs checks have not been run to the end on r19. The kit's deck,
+  run by its own script on r16's GDS, passes every main table and density but for the bond pads'
+  Pad.fR markers (not counted by sign-off) and 9,728 off-grid Metal1 pin shapes at the SRAM pins,
+  not yet traced; its extra rules had not finished.
+- No whole sign-off run has been made on r19, so `runs/signoff.csv` still holds r12's figures.
 - The requirements' peak-power workload names a 256-tap replica, which needs two lanes; the chip
   is built with one lane, the count nearest 32,000 cells, and its workload runs the full 128-tap
   replica.
-- The time MBIST_RUN takes is bounded by the bench (48,000 cycles) but not measured at the pins.
-- Mutation survivors without a better test yet: the angle solver's result handshake held ready
-  (the binner is never busy when a result arrives), the test clock of the sample domain held high
-  (seen only in scan capture), the boundary-scan capture of the `sd_clk` cell held low (the divider
-  phase is not predictable from `tck`), a CORDIC normalisation bit, and the TAP's clear-request
-  edge inverted.
