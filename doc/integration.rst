@@ -493,9 +493,9 @@ Known limits of this build
   link, eight SRAM pins are over their Liberty slew or capacitance, the ``trig_done`` and
   ``stat_fault`` registers are clocked 0.61 ns apart at the slow corner, and sign-off's DRC and
   LVS were not run. These figures are to be read again from the final run.
-* With the delays of r13 at the slow corner, MBIST reported five macros failing at 115.2 MHz and
-  passed with ``clk`` at 9.7 ns (103 MHz). r13 missed setup by 0.956 ns; r19 meets it, and its
-  netlist has not yet been simulated with delays.
+* With the delays of r13 at the slow corner, MBIST reported five macros failing at 115.2 MHz.
+  On r19's netlist, whose setup is met, MBIST passes on every macro at 115.2 MHz with the slow
+  and the fast delays (``make netlist-sims``).
 * ``tck`` must stay at or below a quarter of the ``clk`` frequency, and ``clk`` must run for
   MBIST, for the STATUS clear and for the release of ``rst_n``.
 * The scan capture mode is timed at 25 MHz like shift. No ATPG patterns exist yet.

@@ -202,9 +202,23 @@ both fail on their spoiled inputs), ``make scan-shift`` (8 chains of 1,058 and 1
 the 33-cell BSR; both spoiled copies fail), ``make reset-x`` (0 unknown of 2,396 samples; the
 spoiled copy fails) and ``make bsdl`` (pass; both spoiled copies fail).
 
+Netlist runs of MBIST and the TAP (``tests/netlist/netlist_sim.py`` on r19's ``final.v``, with
+SDF from r19's database and per-corner SPEFs; 20 runs, about 20 minutes on a loaded machine)::
+
+    netlist sims: sdf_slow_mbist: pass in 226 s
+    netlist sims: sdf_slow_mbist_fault: pass in 217 s
+    netlist sims: sdf_fast_mbist: pass in 176 s
+    netlist sims: sdf_slow_mbist_fast_clock: fail (spoiled, must fail) in 185 s
+    netlist sims: own_mbist_time: mbist_tck 3784, mbist_clk 43594
+    netlist sims: sdf_slow_tap: tdo_ns 4.416; sdf_fast_tap: tdo_ns 1.934
+    netlist sims: PASS, 20 runs, 7 of them spoiled and failing as they must
+
+With r19's slow delays, memory BIST passes on every macro at 115.2 MHz, where r13's netlist
+reported five macros failing and needed a 9.7 ns clock. The planted fault is read back through
+the TAP at both corners, and the march takes 3,784 ``tck`` cycles at the pins, as on r13.
+
 Not run on r19: sign-off's drc and lvs (lvs was started on a copy of the final views and had not
-ended when the session's results were written), the netlist runs of MBIST and the TAP, and the
-whole sign-off run. The kit's deck ran by its own ``run_drc.py --mp 7`` on r16's GDS (the same
+ended when the session's results were written), and the whole sign-off run. The kit's deck ran by its own ``run_drc.py --mp 7`` on r16's GDS (the same
 grid, straps and fill procedure): every main table and the density deck pass except Pad.fR (876
 markers, the kit's bond pad against its I/O cell, which sign-off notes and does not count) and
 offgrid (9,728 ``metal1_pin_Offgrid`` markers, 9,216 in the top cell at SRAM pin positions such

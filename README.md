@@ -112,7 +112,8 @@ Closed: the specification and review table, the reference model, the RTL of ever
 size (frozen), the self-checking bench with coverage and every mutant caught, constraints by
 mode with capture beside shift, the flow from synthesis to a sealed and filled GDS with the
 hand-off views, scan chains with their own shift simulation, the BSDL checked through the TAP,
-netlist runs of MBIST and the TAP (on r13), and on r19 setup, recovery and removal in every mode,
+netlist runs of MBIST and the TAP (on r19's netlist, MBIST passing at 115.2 MHz with slow and fast
+delays), and on r19 setup, recovery and removal in every mode,
 clock slew, TDO, gate-level runs, the RTL comparison, routing, antennas, power, IR drop, current
 density, utilisation and both goals. Open, each a row of `signoff/pending` with its figure:
 
