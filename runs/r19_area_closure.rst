@@ -1,7 +1,7 @@
-r15 to r19: the fixes of r14 through the flow, repair at global route, area
-===========================================================================
+r15 to r20: the fixes of r14 through the flow, repair at global route, area, last ECO fixes
+=====================================================================================
 
-Run r14 was cut off in its ECO (see its record). Runs r15 to r19 take the frozen RTL (27f4cf2)
+Run r14 was cut off in its ECO (see its record). Runs r15 to r20 take the frozen RTL (27f4cf2)
 through the flow from commit 30ccd84 on, each run in its own worktree and build folder from
 synthesis on, at 4 threads to placement and 8 from the clock tree on. r15, r17 and r18 were
 stopped once a later run had taken their fix further; r16 and r19 ran to the end.
@@ -225,16 +225,39 @@ offgrid (9,728 ``metal1_pin_Offgrid`` markers, 9,216 in the top cell at SRAM pin
 as (2692.021, 1960.4) and 512 inside the kit's 256x32 SRAM layout), which is not yet traced. Its
 extra rules (``sg13g2_maximal``) had not finished.
 
-What is left, and the fix for the next run
-------------------------------------------
+r20: the ECO's last fixes
+-------------------------
 
-- The hold miss and the eight SRAM pins: ``flow/scripts/eco_last.tcl`` (commit 27e77c0) runs in
-  the hold pass's session after the hold repair, puts a delay cell at each endpoint still short
-  of hold outside the divided clocks, and a buffer beside each macro pin over its slew or
-  capacitance. On r19's final database its detection finds exactly the sign-off items (one hold
-  endpoint, seven inputs, one output); the ten hold misses that the two-corner session also shows
-  on ``sd_data_func`` and ``sd_valid_func`` are the divided clock's mixed latency, which sign-off
-  does not see, and are left alone. It is not yet in a completed run.
+``flow/scripts/eco_last.tcl`` (commit 27e77c0) runs in the hold pass's session after the hold
+repair, puts a delay cell at each endpoint still short of hold outside the divided clocks, and a
+buffer beside each macro pin over its slew or capacitance. On r19's final database its detection
+found exactly the sign-off items; the ten hold misses that the two-corner session also shows on
+``sd_data_func`` and ``sd_valid_func`` are the divided clock's mixed latency, which sign-off does
+not see, and are left alone. r20 is r19's build with the hold pass taken again at 27e77c0 (the
+stages up to ``eco_test`` kept by their hashes)::
+
+    eco: last fixes: 1 hold endpoints, 7 macro inputs over their slew, 1 macro outputs over their capacitance
+    eco_last: 40 nets routed again
+    final_slow: setup WNS 0.012 TNS 0.000, hold WNS 0.025 TNS 0.000
+    final_typ: setup WNS 1.844 TNS 0.000, hold WNS 0.024 TNS 0.000
+    final_fast: setup WNS 2.412 TNS 0.000, hold WNS 0.004 TNS 0.000
+
+``signoff run --only slack,clocks,electrical,routing,antenna,placement`` on r20's database (the
+pending list still held r13's rows in that worktree, so slack and electrical failed only on
+"nothing fails under the pending row"; both rows are now removed)::
+
+    setup/func/slow_1p08V_125C   +0.012208 ns  u_mac_lane.r_q[2]/Q to qq_low[22]/D
+    hold/func/fast_1p32V_m40C    +0.003809 ns  sample_data[146]/Q to dl2_rdata[16]/SCD
+    hold/func/typ_1p20V_25C      +0.024281 ns
+    electrical                   46 of 47 items (the 47th is the stale row)
+    routing, antenna, placement  pass; utilisation 50.78%, 63,735 cells
+    clocks                       open: clk port skew 0.61225 ns at slow in func and mbist
+
+Setup, hold, recovery and removal are met in every mode at every corner, and every pin meets
+its Liberty limits. The other checks were not run again on r20.
+
+What is left
+------------
 - The ``clk`` port skew: ``stat_fault_func`` is clocked 0.61 ns before the other port register
   at the slow corner. Why the tree separates them has not been read yet.
 - The SRAM hold at slow after routing (-0.445 ns, macro clock pins 0.7 ns late) came with the

@@ -17,3 +17,4 @@ r12-full-pass,eco,-1.416,-8.7,0.021,0,0,1128475,61753,51.2,3405 x 2408,2685 x 16
 r13a-engine-region,cts,-2.918,-45.2,0.034,,,1110500,58114,50.8,3405 x 2408,2685 x 1682,1,85f98e4+changes
 r13-engine-channel,eco,-0.327,-1.2,0.019,0,0,1127446,62085,51.1,3405 x 2408,2685 x 1682,1,d9a1920
 r19-area-closure,eco,0.033,0.0,-0.095,0,0,1110747,63726,50.8,3405 x 2408,2685 x 1682,1,e26acbe
+r20-eco-last,eco,0.012,0.0,0.004,0,0,1110879,63735,50.8,3405 x 2408,2685 x 1682,1,27e77c0

@@ -26,14 +26,18 @@ parasitics scaled as sign-off scales them, and rounds of gate sizing on those pa
 ECO), from synthesis to the GDS and the hand-off views. Checked by `signoff run --only` with every check but mutants, drc and lvs (`-j 10`, on the r19
 database built at e26acbe), r19 passes 23 checks: setup and recovery at the slow corner in every
 mode (+0.033 ns), clock slew at the typical corner (93 ps at most), gate-level runs, the RTL
-comparison, routing, antennas, IR drop, power and both goals. Three stay open, each a row of
-`signoff/pending`: hold, short by 0.095 ns at the fast corner on one scan link; the electrical
-limits of eight SRAM pins; and the output skew of the two `clk` port registers (0.61 ns against
-0.5). The ECO's last single-pin fixes for the first two (commit 27e77c0) are not yet in a
-completed run. The kit's DRC deck, run by its own script on the GDS of r16 (the same grid and
-fill), passes every main table and density but for the bond pads' Pad.fR markers, which sign-off
-does not count, and 9,728 off-grid Metal1 pin shapes at the SRAM pins, not yet traced; its extra
-rules had not finished. The sign-off run's drc and lvs checks have not been run on r19.
+comparison, routing, antennas, IR drop, power and both goals, and left hold short by 0.095 ns on
+one scan link and eight SRAM pins over their limits. Run r20 is r19 with the ECO's hold pass
+taken again at commit 27e77c0, which adds the last single-pin fixes (`flow/scripts/eco_last.tcl`:
+one delay cell, eight buffers beside SRAM pins, 40 nets routed again). On r20's database
+`signoff run --only slack,clocks,electrical,routing,antenna,placement` passes slack in every mode
+and corner (setup +0.012 ns at slow, hold +0.004 ns at fast), electrical, routing, antennas and
+placement. One item stays open in clocks: the two `clk` port registers are clocked 0.61 ns apart
+at the slow corner, against 0.5. The kit's DRC deck, run by its own script on the GDS of r16 (the
+same grid and fill), passes every main table and density but for the bond pads' Pad.fR markers,
+which sign-off does not count, and 9,728 off-grid Metal1 pin shapes at the SRAM pins, not yet
+traced; its extra rules had not finished. Sign-off's drc and lvs checks, and the other checks on
+r20's database, have not been run.
 
 A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -47,15 +51,15 @@ from `signoff run --only mutants` on the same commit's RTL.
 
 | target | requirement | r13 | r19 |
 |---|---|---|---|
-| core clock | 115.2 MHz (8.680 ns) at slow_1p08V_125C, 5% OCV, 260 ps | **missed**: setup -0.956 ns (49 endpoints, an MBIST collar control net on weak buffers) and recovery -0.449 ns (23 endpoints, the reset tree) | met in every mode: setup +0.033 ns (func, mbist, bscan), +0.103 ns (shift, capture); recovery met |
-| hold | every mode, every corner | met in every mode and corner (+0.0002 ns at fast) | **missed** by 0.095 ns at fast_1p32V_m40C and 0.048 ns at typ_1p20V_25C in every mode, one endpoint (`u_median_bin.depth_clamped[3]` to `divide_across_dividend[15]/SCD`); met at slow (+0.025 ns) |
+| core clock | 115.2 MHz (8.680 ns) at slow_1p08V_125C, 5% OCV, 260 ps | **missed**: setup -0.956 ns (49 endpoints, an MBIST collar control net on weak buffers) and recovery -0.449 ns (23 endpoints, the reset tree) | met in every mode: setup +0.033 ns (func, mbist, bscan), +0.103 ns (shift, capture); recovery +2.487 ns; r20: +0.012 ns |
+| hold | every mode, every corner | met in every mode and corner (+0.0002 ns at fast) | r19: **missed** by 0.095 ns at fast_1p32V_m40C and 0.048 ns at typ_1p20V_25C, one scan link; r20: met in every mode and corner (+0.004 ns at fast, +0.024 ns at typ, +0.025 ns at slow) |
 | TDO | 45 ns each way against `tck`, 3 pF | met (flow: +0.108 ns) | met in every mode: +0.103 ns at slow_1p08V_125C, maximum RC (`tdo_o` to `tdo`) |
 | clock slew | 150 ps at typ_1p20V_25C | **missed**: 4 pins over, worst 263 ps | met: 93 ps at most |
-| clock port skew | `clk` port registers within 0.5 ns | met | **missed**: 0.612 ns in func and mbist at slow (`stat_fault_func` clocked at 2.522 ns, the pair's mean 3.134); met at typical and fast |
-| electrical | Liberty's slew, capacitance and fanout | **missed**: 103 slew pins, 44 drivers over 300 fF, one SRAM address over its slew at typical | **missed** on SRAM pins only: 7 data inputs of `u_dl0` over slew at slow (0.735 ns against 0.595), `A_DIN[50]` at typical (0.488 against 0.476), `u_dl1 A_DOUT[45]` at 75 fF (64 allowed) |
+| clock port skew | `clk` port registers within 0.5 ns | met | **missed**: 0.612 ns in func and mbist at slow (`stat_fault_func` clocked at 2.522 ns, the pair's mean 3.134), r19 and r20; met at typical and fast |
+| electrical | Liberty's slew, capacitance and fanout | **missed**: 103 slew pins, 44 drivers over 300 fF, one SRAM address over its slew at typical | r19: **missed** on SRAM pins only (7 `u_dl0` data inputs up to 0.735 ns at slow against 0.595, one at typical, `u_dl1 A_DOUT[45]` at 75 fF against 64); r20: pass at every corner in every mode |
 | RTL against netlist | every register and macro input equal | pass | pass |
 | gate-level runs | every run on both netlists from three random starts and all ones | pass | pass (16 of 16 items) |
-| routing | no router violation, no antenna violation, signals up to TopMetal1 | pass | pass (0 router violations, 0 opens, 0 shorts) |
+| routing | no router violation, no antenna violation, signals up to TopMetal1 | pass | pass (0 router violations, 0 opens, 0 shorts), r19 and r20 |
 | DRC | the kit's decks, extra rules and density included | not run | sign-off's drc not run on r19. The kit's deck by its own `run_drc.py` on r16's GDS (same grid and fill): every main table and density pass but Pad.fR (876, the kit's bond pad against its I/O cell, not counted by sign-off) and offgrid (9,728 Metal1 pin shapes at SRAM pins, not yet traced); extra rules unfinished; the grid's TV2, TM2 and Slt tables pass |
 | LVS | every pin and port on its net | not run | not run to the end in this session |
 | static IR drop | 1.6% at peak (2% at 1.25 x peak) | 0.13% | 0.12% on VSS (1.44 mV) and VDD |
@@ -113,25 +117,19 @@ size (frozen), the self-checking bench with coverage and every mutant caught, co
 mode with capture beside shift, the flow from synthesis to a sealed and filled GDS with the
 hand-off views, scan chains with their own shift simulation, the BSDL checked through the TAP,
 netlist runs of MBIST and the TAP (on r19's netlist, MBIST passing at 115.2 MHz with slow and fast
-delays), and on r19 setup, recovery and removal in every mode,
-clock slew, TDO, gate-level runs, the RTL comparison, routing, antennas, power, IR drop, current
-density, utilisation and both goals. Open, each a row of `signoff/pending` with its figure:
+delays), on r20 setup, recovery, removal and hold in every mode and corner and the electrical
+limits, and on r19 clock slew, TDO, gate-level runs, the RTL comparison, routing, antennas, power,
+IR drop, current density, utilisation and both goals. Open, each a row of `signoff/pending` with its figure:
 
-- Hold misses by 0.095 ns at the fast corner (0.048 ns at typical) on one scan link,
-  `u_median_bin.depth_clamped[3]` to `divide_across_dividend[15]/SCD`, left after the ECO's hold
-  pass.
-- Seven data inputs of the SRAM `u_dl0` reach 0.735 ns of slew at the slow corner against their
-  Liberty limit of 0.595 ns (one also at typical), and `u_dl1`'s output `A_DOUT[45]` drives 75 fF
-  against 64.
 - The two `clk` port registers (`trig_done` and `stat_fault`) are clocked 0.61 ns apart at the
-  slow corner, against 0.5 ns.
-- The ECO's last single-pin fixes for the first two items (`flow/scripts/eco_last.tcl`, commit
-  27e77c0) are not yet in a completed run.
+  slow corner, against 0.5 ns (r19 and r20). Why the tree separates them has not been read yet.
+- r20 has been checked only by slack, clocks, electrical, routing, antenna and placement; the
+  other checks stand from r19, whose database differs by the ECO's last 9 cells and 40 nets.
 - DRC and LVS: sign-off's drc and lvs checks have not been run to the end on r19. The kit's deck,
   run by its own script on r16's GDS, passes every main table and density but for the bond pads'
   Pad.fR markers (not counted by sign-off) and 9,728 off-grid Metal1 pin shapes at the SRAM pins,
   not yet traced; its extra rules had not finished.
-- No whole sign-off run has been made on r19, so `runs/signoff.csv` still holds r12's figures.
+- No whole sign-off run has been made on r19 or r20, so `runs/signoff.csv` still holds r12's figures.
 - The requirements' peak-power workload names a 256-tap replica, which needs two lanes; the chip
   is built with one lane, the count nearest 32,000 cells, and its workload runs the full 128-tap
   replica.
