@@ -1,5 +1,5 @@
 r15 to r20: the fixes of r14 through the flow, repair at global route, area, last ECO fixes
-=====================================================================================
+===========================================================================================
 
 Run r14 was cut off in its ECO (see its record). Runs r15 to r20 take the frozen RTL (27f4cf2)
 through the flow from commit 30ccd84 on, each run in its own worktree and build folder from
@@ -217,8 +217,9 @@ With r19's slow delays, memory BIST passes on every macro at 115.2 MHz, where r1
 reported five macros failing and needed a 9.7 ns clock. The planted fault is read back through
 the TAP at both corners, and the march takes 3,784 ``tck`` cycles at the pins, as on r13.
 
-Not run on r19: sign-off's drc and lvs (lvs was started on a copy of the final views and had not
-ended when the session's results were written), and the whole sign-off run. The kit's deck ran by its own ``run_drc.py --mp 7`` on r16's GDS (the same
+``signoff run --only lvs`` on copies of r19's final database, GDS and netlists, in a worktree
+of e26acbe: ``PASS lvs 28 of 28 items passed, 2740 s`` (the SRAMs, pads and bond pads as the
+kit's black boxes). Not run on r19: sign-off's drc and the whole sign-off run. The kit's deck ran by its own ``run_drc.py --mp 7`` on r16's GDS (the same
 grid, straps and fill procedure): every main table and the density deck pass except Pad.fR (876
 markers, the kit's bond pad against its I/O cell, which sign-off notes and does not count) and
 offgrid (9,728 ``metal1_pin_Offgrid`` markers, 9,216 in the top cell at SRAM pin positions such

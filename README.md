@@ -36,8 +36,9 @@ placement. One item stays open in clocks: the two `clk` port registers are clock
 at the slow corner, against 0.5. The kit's DRC deck, run by its own script on the GDS of r16 (the
 same grid and fill), passes every main table and density but for the bond pads' Pad.fR markers,
 which sign-off does not count, and 9,728 off-grid Metal1 pin shapes at the SRAM pins, not yet
-traced; its extra rules had not finished. Sign-off's drc and lvs checks, and the other checks on
-r20's database, have not been run.
+traced; its extra rules had not finished. Sign-off's lvs passes on r19's GDS (28 of 28 items,
+`signoff run --only lvs`, 46 min); sign-off's drc, and the checks other than those six on r20's
+database, have not been run.
 
 A later RTL change needs a reason from a report, a review or a failing test.
 
@@ -61,7 +62,7 @@ from `signoff run --only mutants` on the same commit's RTL.
 | gate-level runs | every run on both netlists from three random starts and all ones | pass | pass (16 of 16 items) |
 | routing | no router violation, no antenna violation, signals up to TopMetal1 | pass | pass (0 router violations, 0 opens, 0 shorts), r19 and r20 |
 | DRC | the kit's decks, extra rules and density included | not run | sign-off's drc not run on r19. The kit's deck by its own `run_drc.py` on r16's GDS (same grid and fill): every main table and density pass but Pad.fR (876, the kit's bond pad against its I/O cell, not counted by sign-off) and offgrid (9,728 Metal1 pin shapes at SRAM pins, not yet traced); extra rules unfinished; the grid's TV2, TM2 and Slt tables pass |
-| LVS | every pin and port on its net | not run | not run to the end in this session |
+| LVS | every pin and port on its net | not run | pass on r19's GDS, 28 of 28 items (SRAMs, pads and bond pads as the kit's black boxes); not run on r20 |
 | static IR drop | 1.6% at peak (2% at 1.25 x peak) | 0.13% | 0.12% on VSS (1.44 mV) and VDD |
 | current density | 56% of the LEF DC limit at peak | 16.9% | 17.4% (Metal1, VSS), `make layout-checks` |
 | power | at the sustained workload | 40.69 mW | 34.08 mW at typ_1p20V_25C (clock 10.1 mW) |
@@ -125,7 +126,7 @@ IR drop, current density, utilisation and both goals. Open, each a row of `signo
   slow corner, against 0.5 ns (r19 and r20). Why the tree separates them has not been read yet.
 - r20 has been checked only by slack, clocks, electrical, routing, antenna and placement; the
   other checks stand from r19, whose database differs by the ECO's last 9 cells and 40 nets.
-- DRC and LVS: sign-off's drc and lvs checks have not been run to the end on r19. The kit's deck,
+- DRC: sign-off's drc has not been run on r19 or r20 (its lvs passes on r19's GDS). The kit's deck,
   run by its own script on r16's GDS, passes every main table and density but for the bond pads'
   Pad.fR markers (not counted by sign-off) and 9,728 off-grid Metal1 pin shapes at the SRAM pins,
   not yet traced; its extra rules had not finished.
