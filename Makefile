@@ -69,9 +69,11 @@ layout-checks:
 
 # every result from the committed files: the flow to the GDS and hand-off, the whole sign-off run,
 # the project's own checks, the BSDL and the netlist runs of memory BIST and the TAP
+# SIGNOFF_ARGS: cores, and --record to write the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?= -j 10
 signoff:
 	$(MAKE) -C flow all handoff
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) scan-shift reset-x layout-checks bsdl netlist-sims
 
 ci: test bsdl mutants place early checks

@@ -7,6 +7,12 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# The kit's main rules, density after fill, at every run; its extra rules as a release runs them
+# above 10,000 cells, that is not at all. With them, drc alone took 3 h 16 min of the whole run on
+# r12's GDS.
+[decks]
+extra_rules = false
+
 # power at the sustained workload: the window in which lanes and back end run together
 [power]
 workload = "test=workload"
