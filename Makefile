@@ -60,12 +60,13 @@ netlist-sims:
 	$(PYTHON) tests/netlist/netlist_sim.py $(NETLIST) --out $(NETSIM_OUT)
 
 # utilisation and current density of the routed chip, from the whole sign-off run's reports,
-# then spoiled inputs that must fail
+# then spoiled inputs that must fail; and the IR map of both rails from the same run
 layout-checks:
 	$(PYTHON) tests/layout/utilisation.py
 	@if $(PYTHON) tests/layout/utilisation.py --spoil; then echo "utilisation passed a spoiled input"; exit 1; fi
 	$(PYTHON) tests/layout/current_density.py
 	@if $(PYTHON) tests/layout/current_density.py --spoil; then echo "current density passed a spoiled input"; exit 1; fi
+	$(PYTHON) tests/layout/ir_map.py build/signoff/spirula build/signoff/spirula_ir.png
 
 # every result from the committed files: the flow to the GDS and hand-off, the whole sign-off run,
 # the project's own checks, the BSDL and the netlist runs of memory BIST and the TAP
