@@ -184,7 +184,7 @@ congestion-map: grt
 	@CONGESTION_DB=$(BUILD)/grt.odb CONGESTION_TABLE=$(BUILD)/reports/grt_gcells.txt \
 	  CONGESTION_LAYERS="$(filter-out 0.% 1,$(GRT_LAYER_ADJUSTMENTS))" $(STAGE) congestion_map \
 	  --variables ROUTE_SIGNAL_LAYERS GRT_LAYER_ADJUSTMENTS \
-	  --inputs $(BUILD)/grt.odb $(SCRIPTS)/congestion_dump.tcl $(SCRIPTS)/congestion_map.py \
+	  --inputs $(BUILD)/grt.odb $(SCRIPTS)/congestion_dump.tcl $(SCRIPTS)/congestion_map.py $(SCRIPTS)/png_file.py \
 	  --outputs $(BUILD)/spirula_congestion.png \
 	  -- sh -c '$(OPENROAD_RUN) $(SCRIPTS)/congestion_dump.tcl && \
 	    $(PYTHON) $(SCRIPTS)/congestion_map.py $(BUILD)/reports/grt_gcells.txt $(BUILD)/spirula_congestion.png $(GRT_LAYER_ADJUSTMENTS)'

@@ -10,9 +10,9 @@ router reported overflow, and is left out; a gcell with every layer blocked is d
 others are coloured by their fullest layer: white at 0, through yellow at 50% to red at 100%
 and black above. Macros are outlined in dark grey. Prints the share of gcells in each band.
 """
-import struct
 import sys
-import zlib
+
+from png_file import write_png
 
 table, picture = sys.argv[1:3]
 pairs = sys.argv[3:]
@@ -87,13 +87,7 @@ for x0, y0, x1, y1 in macros:
     for py in range(py0, py1 + 1):
         pixels[height - 1 - py][px0] = pixels[height - 1 - py][px1] = (110, 110, 110)
 
-raw = b"".join(b"\x00" + bytes(v for rgb in row for v in rgb) for row in pixels)
-with open(picture, "wb") as handle:
-    handle.write(b"\x89PNG\r\n\x1a\n")
-    for kind, data in ((b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)),
-                       (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")):
-        handle.write(struct.pack(">I", len(data)) + kind + data)
-        handle.write(struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
+write_png(picture, pixels)
 total = len(cells)
 print(f"congestion map: {picture}, {len(xs)} x {len(ys)} gcells; fullest layer of a gcell: "
       + ", ".join(f"{name} {count / total:.1%}" for name, count in bands.items()))

@@ -12,9 +12,11 @@ with no pins.
     ir_map.py [SIGNOFF_OUT] [PICTURE] [--volts 1.2]
 """
 import csv
-import struct
+import os
 import sys
-import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "scripts"))
+from png_file import write_png  # noqa: E402
 
 args = [a for a in sys.argv[1:] if not a.startswith("--")]
 out = args[0] if args else "build/signoff/spirula"
@@ -84,11 +86,5 @@ for index, (name, points) in enumerate(rails.items()):
 # two pixels a square
 pixels = [[rgb for rgb in row for _ in range(2)] for row in pixels for _ in range(2)]
 width, height = 2 * width, 2 * height
-raw = b"".join(b"\x00" + bytes(v for rgb in row for v in rgb) for row in pixels)
-with open(picture, "wb") as handle:
-    handle.write(b"\x89PNG\r\n\x1a\n")
-    for kind, data in ((b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)),
-                       (b"IDAT", zlib.compress(raw, 9)), (b"IEND", b"")):
-        handle.write(struct.pack(">I", len(data)) + kind + data)
-        handle.write(struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF))
+write_png(picture, pixels)
 print(f"ir map: {picture}, VDD left, VSS right, {columns} x {rows} squares each")
