@@ -231,10 +231,11 @@ flow draws a strap to each pad and the floorplan check tests that every core sup
 A single strap was up to 65 um wide, which the kit's rules allow only with slits, and its vias
 fell on the grid's own at the ring (run r12), so each strap is now drawn as fingers that keep a
 gap from the ring's other shapes, and a via is left out where it would come within 1.06 um of one
-already there. This grid has not yet been through the flow.
+already there; with a gap of 5 um this grid passes the kit's deck (runs r16 to r22).
 At the sustained workload the whole sign-off run on r12 found a static drop of 0.14% on each rail
 (1.70 mV on VDD, 1.66 mV on VSS), fed at the six pads of each, and the grid's densest via rows
-carry 21% of the DC limit. The stripe pitch is therefore kept uniform, south half included.
+carry 21% of the DC limit; on r22, 0.12% on each rail and 17.4% at most (Metal1 of VSS). The
+stripe pitch is therefore kept uniform, south half included.
 
 The requirement is a static drop under 2% per rail and a current density under 70% of the
 technology LEF's DC limit, both at 1.25 times the peak power. Sign-off computes the drop at the

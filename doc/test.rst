@@ -102,7 +102,8 @@ The flow stitches eight chains after placement, ordered by location, each from t
 tie cell (``rtl/cells/scan_tail.sv``), so that synthesis keeps the test multiplexer of the
 ``sd_data`` pads; the stitch replaces the tie by the chain's last flop.
 
-* Every flop clocked by ``clk`` in test mode is in a chain, 8,477 in all, 1,059 or 1,060 a chain.
+* Every flop clocked by ``clk`` in test mode is in a chain, 8,468 in all, 1,058 or 1,059 a chain
+  (run r22; r12 had 8,477).
 * Flops clocked by ``tck`` (the TAP, the boundary-scan register and the TDO flops) are left out,
   with their scan inputs tied low.
 * Each synchroniser's first stage sits directly before its own second stage, so no chain ends on
@@ -111,15 +112,15 @@ tie cell (``rtl/cells/scan_tail.sv``), so that synthesis keeps the test multiple
   flop, or from the flops behind one test clock multiplexer to those behind another; the falling
   edge flops of the sounding transmitter sit together inside one chain.
 
-The figures are those of run r12, whose stitched chains went through the clock tree and routing.
-The TDO flops became plain flops there (``sg13g2_dfrbpq_2``), since they shift no scan data.
+The stitched chains go through the clock tree and routing unchanged. The TDO flops become plain
+flops there (``sg13g2_dfrbpq_2``), since they shift no scan data.
 
 The head of a chain that starts behind the sample domain's test clock multiplexer is clocked about
 1.9 ns after ``clk`` reaches its pad, through that multiplexer and a gated tree, while its scan
 input comes straight from an ``sb_data`` pad. Hold on those paths in shift mode is repaired by the
-ECO's test pass with delay cells; in run r12 two of them still miss by up to 0.12 ns at the fast
-corner. A lockup latch at such a chain head would remove the dependence on the tree's insertion
-delay.
+ECO's test pass with delay cells; in run r12 two of them still missed by up to 0.12 ns at the
+fast corner, and in run r22 hold in mode shift is met at every corner (+0.003 ns at fast). A
+lockup latch at such a chain head would remove the dependence on the tree's insertion delay.
 The scan shift simulation (``make scan-shift``) loads SCAN_MODE through the TAP with ``rst_n``
 low, shifts a 0011 pattern through all eight chains and, through ``tdi`` and ``tdo`` at the same
 time, through the boundary-scan register, and checks that each delivers the pattern after exactly

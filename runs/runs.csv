@@ -18,3 +18,5 @@ r13a-engine-region,cts,-2.918,-45.2,0.034,,,1110500,58114,50.8,3405 x 2408,2685 
 r13-engine-channel,eco,-0.327,-1.2,0.019,0,0,1127446,62085,51.1,3405 x 2408,2685 x 1682,1,d9a1920
 r19-area-closure,eco,0.033,0.0,-0.095,0,0,1110747,63726,50.8,3405 x 2408,2685 x 1682,1,e26acbe
 r20-eco-last,eco,0.012,0.0,0.004,0,0,1110879,63735,50.8,3405 x 2408,2685 x 1682,1,27e77c0
+r21-port-skew,eco,0.012,0.0,0.003,0,0,1110912,63737,50.8,3405 x 2408,2685 x 1682,1,d53a3a3
+r22-clean-signoff,eco,0.012,0.0,0.003,0,0,1110912,63737,50.8,3405 x 2408,2685 x 1682,1,d53a3a3
