@@ -9,9 +9,10 @@ resets, the test access through the TAP, and the limits of the present build. Th
 the pins is specified in :doc:`interface`, and the test structure inside the chip in
 :doc:`test`.
 
-Figures marked r13 come from the routed run r13 and its sign-off checks. The RTL is frozen, so
-the pinout, registers and protocols will not change, but pad coordinates, chain lengths and power
-are to be read again from the final run.
+Figures marked r22 come from run r22, the whole ``make signoff`` from a clean checkout (see the
+README for its commit and verdict); figures marked r13 or r19 come from those earlier routed runs
+of the same frozen RTL, and are named where they have not been read again. The pinout, registers
+and protocols do not change between runs.
 
 Pads
 ----
@@ -123,8 +124,11 @@ Liberty does: 1.08 V with 3.0 V at 125 C, 1.2 V with 3.3 V at 25 C, and 1.32 V w
 -40 C.
 
 Power at the sustained workload, in which the lanes compress and the back end resolves soundings
-at once, is 40.69 mW at typ_1p20V_25C (r13 sign-off). Taken as core current, that is 34 mA, or
-under 6 mA a VDD pad. The static drop at that power was 0.13% on each rail (r13). The sounding
+at once, is 34.08 mW at typ_1p20V_25C (r22 sign-off). Taken as core current, that is 28 mA, or
+under 5 mA a VDD pad. The static drop at that power, with the six VDD and six VSS pads as the
+sources, is 1.42 mV on VDD and 1.44 mV on VSS (0.12% of 1.2 V, against a limit of 1.6%), and the
+grid's worst current density is 17.4% of the technology's DC limit (against 56%); see Power
+grid below. The sounding
 bus into its board load draws on IOVDD on top of this. For example ``sd_clk`` alone, 10 pF at
 28.8 MHz and 3.3 V, takes 3.1 mW. Memory BIST tests one macro at a time and stays below the
 functional peak.
@@ -210,7 +214,7 @@ Test access
 
 All test access goes through the IEEE 1149.1 TAP on the east edge. The instruction register has
 4 bits, captures ``0101``, and holds IDCODE after a TAP reset. Every data register shifts LSB
-first. ``tdo`` changes on the falling edge of ``tck``. In the timed netlist runs of r13 it follows
+first. ``tdo`` changes on the falling edge of ``tck``. In the timed netlist runs of r22 it follows
 that edge at the pins by 4.42 ns at the slow corner and 1.93 ns at the fast one, into 3 pF,
 against the 4.74 ns that the TAP's 45 ns each way leave at 10 MHz.
 
@@ -262,9 +266,9 @@ Eight internal chains hold every flop that ``clk`` clocks in test mode. Chain i 
 ``sb_data[i]`` to ``sd_data[i]``, and ``sb_valid`` is the scan enable. Flops on ``tck`` (the
 TAP, the boundary-scan register and the TDO flops) are not in the chains.
 
-=====  ============  ============  ===========  ==============
-chain  scan input    scan output   flops (r13)  lockup latches
-=====  ============  ============  ===========  ==============
+=====  ============  ============  ===========  ====================
+chain  scan input    scan output   flops (r22)  lockup latches (r13)
+=====  ============  ============  ===========  ====================
 0      sb_data[0]    sd_data[0]    1,059        1
 1      sb_data[1]    sd_data[1]    1,058        1
 2      sb_data[2]    sd_data[2]    1,059        1
@@ -273,10 +277,10 @@ chain  scan input    scan output   flops (r13)  lockup latches
 5      sb_data[5]    sd_data[5]    1,058        3
 6      sb_data[6]    sd_data[6]    1,059        2
 7      sb_data[7]    sd_data[7]    1,058        1
-=====  ============  ============  ===========  ==============
+=====  ============  ============  ===========  ====================
 
-That is 8,468 flops in r13. The lockup latches are not counted in the length, because they add no
-shift cycle. A scan test runs as follows.
+That is 8,468 flops, in r13 and in r22 (``make scan-shift``). The lockup latches are not counted in
+the length, because they add no shift cycle. A scan test runs as follows.
 
 #. Hold ``rst_n`` low and load SCAN_MODE through the TAP. ``test_mode`` changes on the falling
    edge of ``tck`` in Update-IR, and the clock multiplexers switch at that moment, so the core
@@ -313,7 +317,8 @@ MBIST_STATUS reads the result. A tester does the following.
    macro.
 
 The length of the march was measured at the pins of the r13 netlist, at 115.2 MHz and a 10 MHz
-``tck``, by repeating the run with shorter and shorter waits. With 3,784 ``tck`` cycles from the
+``tck``, by repeating the run with shorter and shorter waits (``make netlist-sims`` measures it
+again on each netlist; r22 gives the same count). With 3,784 ``tck`` cycles from the
 Update-IR of MBIST_RUN to the Update-IR of MBIST_STATUS, the read shows all done and all pass,
 and with one cycle fewer it shows the run aborted. That is 378.4 us, or 43,594 ``clk`` cycles, of
 which 43,520 are the march itself. A test program should wait at least 48,000 ``clk`` cycles
@@ -453,6 +458,43 @@ not cover what the output cells capture from the core, the effect of MBIST_RUN b
 register (the main testbench runs the memory BIST), or the private SCAN_MODE steering (covered by
 the scan shift simulation). The file has not been read by a third-party BSDL tool.
 
+Power grid
+----------
+
+The IR drop and current density come from the whole sign-off run on the final database: its
+``ir`` check solves each rail statically at the sustained workload's power (typ_1p20V_25C), fed
+at the six VDD or VSS pads, and ``make layout-checks`` reads the currents that it writes
+(``tests/layout/current_density.py``) and draws the map below (``tests/layout/ir_map.py``).
+Excerpt of run r22, worst place of each rail and layer against the technology LEF's DC limit
+(the limit of the plan is 56%):
+
+=========  ==========  ===========  ==========  ==========================================
+layer      VDD         VSS          limit       worst place (rail)
+=========  ==========  ===========  ==========  ==========================================
+Metal1     14.40%      **17.42%**   1 mA/um     (1990.5, 1519.6), a 0.24 um rail (VSS)
+Metal2     0.23%       0.27%        2 mA/um
+Metal3     1.15%       1.24%        2 mA/um     the pad straps, 18 um wide
+Metal4     1.16%       1.75%        2 mA/um
+Metal5     1.33%       1.27%        2 mA/um     the SRAMs' macro grid, 2 um stripes
+TopMetal1  1.23%       2.16%        15 mA/um
+TopMetal2  1.55%       1.19%        16 mA/um
+Via1-Via3  10.59%      8.49%        0.4 mA/cut
+Via4       10.59%      12.23%       0.4 mA/cut
+TopVia1    8.37%       6.69%        1.4 mA/cut
+TopVia2    5.24%       8.60%        10 mA/cut
+=========  ==========  ===========  ==========  ==========================================
+
+Static drop (r22 sign-off): 1.42 mV on VDD (0.118%), worst at (1326.7, 1507.8) um, and 1.44 mV
+on VSS (0.120%), worst at (1464.4, 1837.4) um, both in the logic of the core's upper half between
+the SRAM rows, far from every pad; the limit is 1.6%.
+
+.. figure:: images/spirula_ir_r22.png
+
+   Static IR drop of run r22, VDD left and VSS right, each in 10 um squares coloured by the worst
+   drop of the cell pins in them: white at none, yellow at half the rail's worst drop, red at its
+   worst. Grey squares hold no cell pin (the SRAMs and the pad ring). Drawn by
+   ``tests/layout/ir_map.py`` from the sign-off run's reports.
+
 Hand-off views
 --------------
 
@@ -480,7 +522,7 @@ file                        contents
 ==========================  ==========================================================================
 
 The IR drop and current density of each rail and layer come from the sign-off run on the same
-database, not from the flow; see the run record named in the README.
+database, not from the flow (see Power grid above).
 
 Known limits of this build
 --------------------------
@@ -488,14 +530,14 @@ Known limits of this build
 * The chip is built with one lane, so the longest replica is 128 taps. A REPLICA packet with
   more taps is dropped and sets PKT_ERROR. The requirements' peak-power workload names a
   256-tap replica, which would need two lanes.
-* The design is not signed off. In r19 (``signoff run --only``), setup, recovery and TDO are met
-  in every mode at the slow corner, but hold misses by 0.095 ns at the fast corner on one scan
-  link, eight SRAM pins are over their Liberty slew or capacitance, the ``trig_done`` and
-  ``stat_fault`` registers are clocked 0.61 ns apart at the slow corner, and sign-off's DRC and
-  LVS were not run. These figures are to be read again from the final run.
+* Run r22 is signed off (``SIGNOFF PASS``, the whole run from a clean checkout). Its thinnest
+  margins are setup +0.012 ns at the slow corner (the lane's complex multiply), hold +0.003 ns at
+  the fast corner (a scan link), TDO +0.103 ns, and the ``clk`` port registers 0.403 ns from
+  their clock's mean arrival against 0.5. The kit's extra DRC rules were last run on r20's GDS,
+  where they passed.
 * With the delays of r13 at the slow corner, MBIST reported five macros failing at 115.2 MHz.
-  On r19's netlist, whose setup is met, MBIST passes on every macro at 115.2 MHz with the slow
-  and the fast delays (``make netlist-sims``).
+  On r22's netlist, whose setup is met, MBIST passes on every macro at 115.2 MHz with the slow
+  and the fast delays (``make netlist-sims``), as on r19's.
 * ``tck`` must stay at or below a quarter of the ``clk`` frequency, and ``clk`` must run for
   MBIST, for the STATUS clear and for the release of ``rst_n``.
 * The scan capture mode is timed at 25 MHz like shift. No ATPG patterns exist yet.

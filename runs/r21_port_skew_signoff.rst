@@ -152,3 +152,45 @@ Worst paths, mode func, as sign-off gives them (``build/signoff/spirula/timing/f
   +0.103 ns (``tdo_o`` to ``tdo``).
 
 ``runs/signoff.csv`` holds the run's 17 figures (``--record``).
+
+The release run, ``signoff run signoff/spirula.toml --release -j 4 --out ...`` on the same build,
+started a minute after the main run and beside it, ended after 38 minutes (drc 2,295 s)::
+
+    SIGNOFF PASS spirula: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its ``record`` check compared 19 of 19 figures with the ``runs/signoff.csv`` that the main run
+had written. The pending list then held one row, ``workload_256_taps``, a key of the project's
+own that sign-off does not match to a check.
+
+Own checks, run by the same ``make signoff`` after the sign-off run:
+
+- ``make scan-shift``: chain lengths 1,059, 1,058, 1,059, 1,058, 1,059, 1,058, 1,059, 1,058 and
+  the 33-cell BSR, 0 mismatches: PASS; the copies with a broken link and with a wrong length fail.
+- ``make reset-x``: 2,396 samples, 0 unknown: PASS; the copy without the ``sd_valid`` reset
+  fails (102 unknown).
+- ``make layout-checks``: utilisation 50.78% against 52%, pass (the copy set to 55% fails);
+  current density 17.42% of the DC limit at most, pass (the copy with every current scaled by
+  five fails at 87.11%); the IR map of both rails (``doc/images/spirula_ir_r22.png``).
+- ``make bsdl``: the BSDL from the RTL (33 cells, 9 instructions), SAMPLE/PRELOAD and EXTEST
+  through the TAP: PASS; both copies with swapped cells fail.
+- ``make netlist-sims`` (``tests/netlist/netlist_sim.py build/flow/final.v``, the bench's MBIST
+  and TAP cases and our own runs at zero delay, our own runs with SDF written from r22's database
+  and its per-corner SPEFs, about 17 minutes)::
+
+      netlist sims: sdf_slow_tap: pass in 35 s
+      netlist sims: sdf_slow_mbist: pass in 78 s
+      netlist sims: sdf_slow_mbist_fault: pass in 78 s
+      netlist sims: sdf_fast_tap: pass in 31 s
+      netlist sims: sdf_fast_mbist: pass in 77 s
+      netlist sims: sdf_fast_mbist_fault: pass in 73 s
+      netlist sims: sdf_slow_mbist_fast_clock: fail (spoiled, must fail) in 78 s
+      netlist sims: own_mbist_time: mbist_tck 3784, mbist_us 378.40, mbist_clk 43594
+      netlist sims: sdf_slow_tap: tdo_ns 4.416; sdf_fast_tap: tdo_ns 1.934
+      netlist sims: PASS, 20 runs, 7 of them spoiled and failing as they must
+
+  Memory BIST passes on every macro at 115.2 MHz with slow and with fast delays, the planted
+  fault is read back through the TAP at both corners, and MBIST_RUN takes 3,784 ``tck`` cycles
+  (43,594 ``clk`` cycles) at the pins, as on r13 and r19.
+
+``make signoff`` took 2 h 46 min in all (19:45 to 22:31 on this machine, shared with the release
+run and, for its first 40 minutes, with r21's ECO and sign-off runs) and exited 0.
