@@ -193,4 +193,4 @@ Own checks, run by the same ``make signoff`` after the sign-off run:
   (43,594 ``clk`` cycles) at the pins, as on r13 and r19.
 
 ``make signoff`` took 2 h 46 min in all (19:45 to 22:31 on this machine, shared with the release
-run and, for its first 40 minutes, with r21's ECO and sign-off runs) and exited 0.
+run and, for its first hour, with r21's ECO and sign-off runs and r20's drc) and exited 0.
