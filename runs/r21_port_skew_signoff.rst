@@ -194,3 +194,9 @@ Own checks, run by the same ``make signoff`` after the sign-off run:
 
 ``make signoff`` took 2 h 46 min in all (19:45 to 22:31 on this machine, shared with the release
 run and, for its first hour, with r21's ECO and sign-off runs and r20's drc) and exited 0.
+
+The kit's extra rules, which the configuration leaves out from r22 on, were then run on r22's GDS
+(byte for byte ``build/flow/final.gds`` of the clean build) with ``signoff run --only drc -j 7``
+in the worktree of 27e77c0 used for r20, whose configuration still runs them: no marker in the
+front-end, wells, density and six extra-rule runs, the back end's 876 Pad.fR markers noted and not
+counted, 4,700 s; the only failing item was that checkout's stale ``spirula:drc`` pending row.

@@ -53,8 +53,8 @@ congestion map, see State). RTL freeze: commit 27f4cf2.
   are listed in `doc/integration.rst` (Hand-off views).
 - Open with the release: the 256-tap peak-power workload, which one lane cannot run (row
   `workload_256_taps`); see Open items.
-- A checkout of the release builds every result with `make signoff` (about 2 h 40 min on this
-  machine: 2 h of flow, 32 min of sign-off, then the own checks).
+- A checkout of the release builds every result with `make signoff` (2 h 46 min in r22: 2 h of
+  flow, 32 min of sign-off, then the own checks).
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ comparison (`runs/r13_engine_channel.rst`).
 | RTL against netlist | every register and macro input equal | pass | pass (rtl, equiv) |
 | gate-level runs | every run on both netlists from three random starts and all ones | pass | pass (16 of 16 items) |
 | routing | no router violation, no antenna violation, signals up to TopMetal1 | pass | pass (0 router violations, 0 opens, 0 shorts) |
-| DRC | the kit's main deck and density, after fill | not run | pass (3 of 3 items; 876 Pad.fR markers of the kit's bond pad against its I/O cell noted and not counted). The extra rules, left out from r22 on as at a release, passed on r20's GDS (1 h 51 min) |
+| DRC | the kit's decks, extra rules and density included | not run | main deck and density: pass (3 of 3 items; 876 Pad.fR markers of the kit's bond pad against its I/O cell noted and not counted). Extra rules: left out of the sign-off run from r22 on, as at a release, and run apart on r22's own GDS (`signoff run --only drc` with them, in a checkout of 27e77c0, whose configuration runs them): no counted marker, 4,700 s; the only failing item there was that checkout's stale pending row |
 | LVS | every pin and port on its net | not run | pass, 28 of 28 items: 226,261 instances, 60,882 nets and 42 ports compared, 0 opens, 0 shorts (SRAMs, pads and bond pads as the kit's black boxes) |
 | static IR drop | 1.6% at peak (2% at 1.25 x peak) | 0.13% | 0.12%: 1.417 mV on VDD, 1.444 mV on VSS ([map](doc/images/spirula_ir_r22.png)) |
 | current density | 56% of the LEF DC limit at peak | 16.9% | 17.42% (Metal1 of VSS), `make layout-checks` |
@@ -145,9 +145,9 @@ Open, or not run:
   replica (row `workload_256_taps` of `signoff/pending`, the project's own key, which sign-off
   does not match to a check).
 - The kit's extra DRC rules are left out of the sign-off run from r22 on, as a release run leaves
-  them out above 10,000 cells. They last ran on r20's GDS, and passed (1 h 51 min); r22's GDS
-  differs from r20's by two delay cells (ahead of the clock pin and at the data pin of
-  `stat_fault_func`) and the nets that the ECO's last stage routed again (53, against 40 in r20).
+  them out above 10,000 cells, so the recorded run does not hold them. They were run apart on
+  r22's GDS (and before on r20's) and found no marker; a change of the layout needs that run
+  again by hand.
 - Hold at the fast corner is met by 3 ps, on a scan link from a register behind a clock gate to
   one on the ungated branch of `clk` (clocked 0.18 ns apart). The tree builder balances gated
   against ungated branches only coarsely, and the ECO mends the paths that this leaves (the hold
