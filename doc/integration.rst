@@ -533,8 +533,8 @@ Known limits of this build
 * Run r22 is signed off (``SIGNOFF PASS``, the whole run from a clean checkout). Its thinnest
   margins are setup +0.012 ns at the slow corner (the lane's complex multiply), hold +0.003 ns at
   the fast corner (a scan link), TDO +0.103 ns, and the ``clk`` port registers 0.403 ns from
-  their clock's mean arrival against 0.5. The kit's extra DRC rules were last run on r20's GDS,
-  where they passed.
+  their clock's mean arrival against 0.5. The kit's extra DRC rules, which the sign-off run
+  leaves out as a release does, were run apart on r22's GDS and passed.
 * With the delays of r13 at the slow corner, MBIST reported five macros failing at 115.2 MHz.
   On r22's netlist, whose setup is met, MBIST passes on every macro at 115.2 MHz with the slow
   and the fast delays (``make netlist-sims``), as on r19's.
