@@ -127,3 +127,9 @@ max = 1024
 [[goal]]
 figure = "bench_replica_taps"
 min = 256
+
+# outline fixed from the growth measured at the first global route: 3,405 um wide from the 34
+# south pads, and the 472 rows that 52% utilisation of the routed cells and macros gives
+[[goal]]
+figure = "die_area_um2"
+max = 8550000
