@@ -15,7 +15,7 @@ LEVEL_BUILD := build/$(LEVEL)
 endif
 export LEVEL
 
-.PHONY: all cases test mutants flow place image early checks scan-shift reset-x bsdl netlist-sims layout-checks signoff signoff-level ci clean
+.PHONY: all cases test mutants flow place image early checks scan-shift reset-x bsdl netlist-sims layout-checks rounds extra-drc signoff signoff-level ci clean
 
 all: place
 
@@ -99,6 +99,20 @@ layout-checks:
 	@if $(CURRENT_DENSITY) --spoil; then echo "current density passed a spoiled input"; exit 1; fi
 	$(PYTHON) tests/layout/ir_map.py $(SIGNOFF_RUN) $(LEVEL_BUILD)/signoff/$(LEVEL)_ir.png
 
+# the lanes' result round count held to its bound on every bench run, then a lowered bound that
+# must fail
+rounds:
+	$(PYTHON) tests/rounds/round_check.py --design $(LEVEL_DESIGN) --out $(LEVEL_BUILD)/rounds
+	$(PYTHON) tests/rounds/round_check.py --design $(LEVEL_DESIGN) --out $(LEVEL_BUILD)/rounds --spoil
+
+# the kit's extra DRC rules on the final GDS, apart from the whole run, which leaves them out
+EXTRA_DRC = $(LEVEL_BUILD)/extra_drc
+extra-drc:
+	mkdir -p $(EXTRA_DRC)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_DRC)/$(LEVEL).toml
+	grep -qx 'extra_rules = true' $(EXTRA_DRC)/$(LEVEL).toml
+	signoff run $(EXTRA_DRC)/$(LEVEL).toml --only drc --out $(EXTRA_DRC)/run $(SIGNOFF_ARGS)
+
 # every result from the committed files, both levels side by side: each level's flow to the GDS
 # and hand-off views, its whole sign-off run, then the project's own checks, the BSDL check and the
 # netlist runs on it. SIGNOFF_ARGS: cores of each level's run, and --record to write its figures
@@ -113,12 +127,12 @@ signoff-%:
 signoff-level:
 	$(MAKE) -C flow all handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-	$(MAKE) scan-shift reset-x layout-checks bsdl netlist-sims
+	$(MAKE) scan-shift reset-x layout-checks bsdl rounds netlist-sims
 
 # what CI runs, for both levels
 ci:
 	@for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory test bsdl mutants place early checks LEVEL=$$level || exit 1; \
+	  $(MAKE) --no-print-directory test rounds bsdl mutants place early checks LEVEL=$$level || exit 1; \
 	done
 	@echo "ci: every step passed on $(LEVELS)"
 

@@ -386,6 +386,16 @@ Each case was shown to fail on a copy of the RTL with the mutant made by hand an
 itself. Together they add about 25,000 ``clk`` cycles to runs ``tap`` and ``soundings``, about
 0.3 s of the bench's run time.
 
+On the derivative one mutant survives, and it is equivalent at two lanes: ``pc_sched.sv:187``
+holds bit 3 of ``result_round`` at 0. The count runs from 0 to ROUNDS, which is 8 at one lane and
+4 at two, and is cleared when the next sample is taken, so at two lanes bit 3 is never set and the
+mutant changes nothing. The sign-off run lists it as survived (mutant 8 of the draw over all
+modules, run d06), not as proved equivalent. We show the bound with ``tests/rounds/round_check.py``
+(``make rounds``), which binds a checker into ``pc_sched`` and runs every bench run of the level
+in Verilator. The checker fails a run when ``result_round`` passes ROUNDS and reports the largest
+count seen. On both levels every run passed: the count reached 8 of 8 at one lane and 4 of 4 at
+two, once for each sample compressed, with bit 3 never set at two lanes. The RTL stays as it is.
+
 Own checks
 ----------
 
@@ -406,6 +416,8 @@ check                                what it passes                             
 ``tests/layout/current_density.py``  every supply wire and via of the sign-off   every current scaled by five
                                      run's current report at most 56% of the
                                      technology LEF's DC limit
+``tests/rounds/round_check.py``      every bench run with ``result_round`` of    the workload run with the bound
+                                     ``pc_sched`` at most ROUNDS (8 / LANES)     lowered by one
 ===================================  ==========================================  ==================================
 
 The current-density check takes each wire segment's width from the supply shapes of the routed

@@ -1,6 +1,8 @@
 include = "signoff/spirula_two_lane.limits.toml"
 design = "designs/spirula_two_lane.json"
-patience = 4
+# Run d06's RTL comparison, beside release 1.0's flow, failed after 58 minutes with 1,377 RTL
+# registers left without a partner; alone on the same database it passed twice in 11 minutes.
+patience = 8
 
 [files]
 synth = "build/spirula_two_lane/flow/synth.v"

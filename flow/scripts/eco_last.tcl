@@ -1,9 +1,11 @@
 # Hold pass of the ECO (eco.tcl with ECO_PASS=hold), then the last fixes in the same session on
 # the final extraction: delay cells ahead of the clock pin of a register at a port whose clock
 # comes early, a delay cell at each endpoint still short of hold, a buffer beside each macro input
-# over its own Liberty slew, and a buffer beside each macro output over its capacitance. Run r19 left one scan link 0.095 ns short of hold at the fast corner, seven SRAM
-# data inputs up to 0.735 ns of slew at slow (0.595 allowed) and one SRAM output at 75 fF (64
-# allowed), each a single pin that repair_timing and repair_design did not take.
+# over its own Liberty slew, and a buffer beside each macro output near its capacitance, with the
+# final extraction judged again after each reroute. Run r19 left one scan link 0.095 ns short of
+# hold at the fast corner, seven SRAM data inputs up to 0.735 ns of slew at slow (0.595 allowed)
+# and one SRAM output at 75 fF (64 allowed), each a single pin that repair_timing and
+# repair_design did not take.
 
 source $::env(FLOW_DIR)/scripts/eco.tcl
 
@@ -111,37 +113,109 @@ foreach entry $early_pins {
 # divider at the fast one too, and its registers read hold misses that a session of one corner,
 # as sign-off times, does not show (r19: ten on sd_data_func and sd_valid_func, none at sign-off),
 # so the divided clocks' endpoints are left to the hold pass.
-set hold_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-  if {[get_full_name [get_property $path endpoint_clock]] in {sd_clk_div sd_clk}} continue
-  set pin [get_property $path endpoint]
-  if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} continue
-  if {![[[$db_pin getInst] getMaster] isCore]} continue
-  lappend hold_pins [get_full_name $pin]
+# After a reroute of the last fixes, macro pins count too and the bar is the hold pass's margin:
+# in run d07 a slew buffer at u_dl2 left u_core.dl2_bist_addr[0] 0.009 ns of hold at
+# u_dl2's A_BIST_ADDR[0] at the fast corner, 0.02 ns less than the hold pass had given it.
+proc hold_endpoints {slack_max macros} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -slack_max $slack_max -group_path_count 200 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path endpoint_clock]] in {sd_clk_div sd_clk}} continue
+    set pin [get_property $path endpoint]
+    if {[catch {sta::sta_to_db_pin $pin} db_pin] || $db_pin eq "NULL"} continue
+    set master [[$db_pin getInst] getMaster]
+    if {![$master isCore] && !($macros && [$master isBlock])} continue
+    lappend pins [get_full_name $pin]
+  }
+  return $pins
 }
+set hold_pins [hold_endpoints 0 0]
 set hold_pins [lsort -unique [concat $hold_pins $port_hold_pins]]
 
-# macro pins over their limits, from the session's own check
-set slew_pins {}
-set cap_pins {}
-report_check_types -max_slew -max_capacitance -violators > $reports/eco_last_electrical.rpt
-set handle [open $reports/eco_last_electrical.rpt]
-set section ""
-foreach line [split [read $handle] "\n"] {
-  if {[string match "max slew*" $line]} { set section slew }
-  if {[string match "max capacitance*" $line]} { set section cap }
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found name]} continue
-  if {[catch {get_pins $name} pin] || [llength $pin] != 1} continue
-  set db_pin [sta::sta_to_db_pin $pin]
-  if {$db_pin eq "NULL" || ![[[$db_pin getInst] getMaster] isBlock]} continue
-  if {$section eq "slew" && [get_property $pin direction] eq "input"} { lappend slew_pins $name }
-  if {$section eq "cap" && [get_property $pin direction] eq "output"} { lappend cap_pins $name }
+# Macro pins over their limits
+# This session's parasitics are those that sign-off reads: the slow copy of the extraction
+# carries sign-off's maximum-RC scale, and in run d06 its capacitance equalled that of sign-off's
+# own extraction on every one of the 74,616 nets. What sign-off saw and the flow did not was a
+# change made after the judgement: the reroute that follows these fixes moved the route of
+# u_core.u_dl2.u_macro/A_DOUT[2] (its loads, the read register and an antenna diode, stand some
+# 250 um from the pin) from under 64 fF to 67.02 fF. So the macro outputs are judged against their Liberty limit
+# less ECO_CAP_MARGIN percent, the margin that repair_design keeps, and after each reroute the
+# final extraction is judged again against the limit itself, up to FIX_LAST_ROUNDS reroutes.
+
+# Liberty capacitance limits of the macros' outputs: cell -> pin or bus name -> limit in farads
+proc macro_output_limits {files} {
+  set limits [dict create]
+  foreach file $files {
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set units 1e-12
+    if {[regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(\w+)\s*\)} $text found scale unit]} {
+      set units [expr {$scale * [dict get {ff 1e-15 pf 1e-12} [string tolower $unit]]}]
+    }
+    regexp {\mcell\s*\(\s*"?([^")\s]+)"?\s*\)} $text found cell
+    set starts [regexp -all -indices -inline {\m(?:bus|pin)\s*\(\s*"?([^")\s]+)"?\s*\)\s*\{} $text]
+    for {set index 0} {$index < [llength $starts]} {incr index 2} {
+      set from [lindex $starts $index 0]
+      set to [expr {$index + 2 < [llength $starts] ? [lindex $starts [expr {$index + 2}] 0] : [string length $text]}]
+      set group [string range $text $from $to]
+      lassign [lindex $starts [expr {$index + 1}]] name_from name_to
+      set name [string range $text $name_from $name_to]
+      if {[regexp {direction\s*:\s*"?output} $group] &&
+          [regexp {max_capacitance\s*:\s*"?([0-9.eE+-]+)} $group found limit]} {
+        dict set limits $cell $name [expr {$limit * $units}]
+      }
+    }
+  }
+  return $limits
 }
-close $handle
-set slew_pins [lsort -unique $slew_pins]
-set cap_pins [lsort -unique $cap_pins]
-puts "eco: last fixes: [llength $hold_pins] hold endpoints, [llength $slew_pins] macro inputs over their slew,\
-  [llength $cap_pins] macro outputs over their capacitance"
+# the kit's SRAM Liberty at the slow corner, as corners.tcl reads it
+set output_limits [macro_output_limits [glob $::env(SRAM_DIR)/lib/RM_IHPSG13_1P_*_slow_1p08V_125C.lib]]
+if {[dict size $output_limits] == 0} {
+  error "eco: no output capacitance limit found in the SRAM Liberty"
+}
+
+# macro outputs whose load at the slow corner is above their limit less margin percent, with
+# the load and the limit in fF
+proc macro_outputs_over {limits margin} {
+  set scene [sta::find_scene slow]
+  set over {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![dict exists $limits [$master getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+      set pin_name [[$iterm getMTerm] getName]
+      set base [regsub {\[[0-9]+\]$} $pin_name ""]
+      foreach key [list $pin_name $base] {
+        if {![dict exists $limits [$master getName] $key]} continue
+        set limit [dict get $limits [$master getName] $key]
+        set pin [get_pins "[$inst getName]/$pin_name"]
+        set load [[get_nets -of_objects $pin] capacitance $scene max]
+        if {$load > $limit / (1.0 + $margin / 100.0)} {
+          lappend over [list [get_full_name $pin] [expr {$load * 1e15}] [expr {$limit * 1e15}]]
+        }
+        break
+      }
+    }
+  }
+  return $over
+}
+
+# macro inputs over their slew, from the session's own check
+proc macro_inputs_over_slew {report} {
+  report_check_types -max_slew -violators > $report
+  set handle [open $report]
+  set over {}
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line found name]} continue
+    if {[catch {get_pins $name} pin] || [llength $pin] != 1} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || ![[[$db_pin getInst] getMaster] isBlock]} continue
+    if {[get_property $pin direction] eq "input"} { lappend over $name }
+  }
+  close $handle
+  return [lsort -unique $over]
+}
 
 # just outside the macro edge that holds the pin
 proc beside_macro {db_pin} {
@@ -152,15 +226,45 @@ proc beside_macro {db_pin} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-if {[llength $early_pins] + [llength $hold_pins] + [llength $slew_pins] + [llength $cap_pins] > 0} {
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_last_electrical.rpt
+set index 0
+for {set round 1} {1} {incr round} {
+  set slew_pins [macro_inputs_over_slew $reports/eco_last_slew_$round.rpt]
+  set cap_over [macro_outputs_over $output_limits [expr {$round == 1 ? $::env(ECO_CAP_MARGIN) : 0}]]
+  foreach entry $cap_over {
+    puts [format "eco: round %d, macro output %s at %.2f fF (limit %.2f fF)" $round {*}$entry]
+  }
+  set cap_pins [lsort -unique [lmap entry $cap_over {lindex $entry 0}]]
+  if {$round > 1} {
+    set hold_pins [lsort -unique [hold_endpoints $::env(ECO_HOLD_MARGIN) 1]]
+    foreach name $hold_pins {
+      set path [find_timing_paths -to [get_pins $name] -path_delay min]
+      puts [format "eco: round %d, %s at %.3f ns of hold" $round $name [get_property $path slack]]
+    }
+  }
+  puts "eco: last fixes, round $round: [llength $hold_pins] hold endpoints,\
+    [llength $slew_pins] macro inputs over their slew, [llength $cap_pins] macro outputs over their\
+    capacitance[expr {$round == 1 ? " less $::env(ECO_CAP_MARGIN)%" : ""}]"
+  if {[llength $early_pins] + [llength $hold_pins] + [llength $slew_pins] + [llength $cap_pins] == 0} break
+  if {$round > $::env(FIX_LAST_ROUNDS)} {
+    puts "eco: WARNING: [llength $slew_pins] macro inputs over their slew and [llength $cap_pins] macro\
+      outputs over their capacitance after $::env(FIX_LAST_ROUNDS) rounds"
+    break
+  }
   if {!$snapshot_taken} {
     eco_snapshot
   }
-  set index 0
+  set snapshot_taken 0
   foreach name $hold_pins {
-    lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+    set db_pin [sta::sta_to_db_pin [get_pins $name]]
+    if {[[[$db_pin getInst] getMaster] isBlock]} {
+      set location [beside_macro $db_pin]
+    } else {
+      lassign [[$db_pin getInst] getLocation] x y
+      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
     insert_buffer -buffer_cell $::env(FIX_HOLD_CELL) -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
-      -load_pins [get_pins $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -load_pins [get_pins $name] -location $location \
       -buffer_name eco_last_hold_$index -net_name eco_last_hold_${index}_net
     incr index
   }
@@ -170,6 +274,7 @@ if {[llength $early_pins] + [llength $hold_pins] + [llength $slew_pins] + [lleng
       -buffer_name eco_last_slew_$index -net_name eco_last_slew_${index}_net
     incr index
   }
+  # the macro output drives a buffer beside its pin, and the buffer the net's loads
   foreach name $cap_pins {
     set net [get_nets -of_objects [get_pins $name]]
     insert_buffer -buffer_cell $::env(FIX_BUFFER) -net [get_full_name $net] \
@@ -178,8 +283,9 @@ if {[llength $early_pins] + [llength $hold_pins] + [llength $slew_pins] + [lleng
       -buffer_name eco_last_cap_$index -net_name eco_last_cap_${index}_net
     incr index
   }
+  set early_pins {}
   detailed_placement
-  eco_reroute eco_last $reports/eco_hold_drc.rpt
+  eco_reroute eco_last_$round $reports/[expr {$round == 1 ? "eco_hold" : "eco_last_[expr {$round - 1}]"}]_drc.rpt
   write_db $build/final.odb
   write_def $build/final.def
   write_verilog $build/final.v

@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import os
+import shutil
 import subprocess
 import sys
 
@@ -40,18 +41,27 @@ if os.path.isfile(stamp_path) and all(os.path.exists(path) for path in args.outp
             sys.exit(0)
 
 # run and log
+# Each stage runs in a folder of its own in the build. During repair_timing's incremental routing
+# the global router writes a congestion report into its working folder under a name that the
+# session never set (a file with an unreadable name, seen in flow/ in run r25 and before).
 os.makedirs(os.path.join(args.build, "logs"), exist_ok=True)
+work = os.path.join(args.build, "work", args.stage)
+shutil.rmtree(work, ignore_errors=True)
+os.makedirs(work)
 if os.path.exists(stamp_path):
     os.remove(stamp_path)
 log_path = os.path.join(args.build, "logs", f"{args.stage}.log")
 print(f"{args.stage}: running, log in {log_path}", flush=True)
 with open(log_path, "w") as log:
-    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=work)
     for line in process.stdout:
         log.write(line)
         if os.environ.get("FLOW_VERBOSE"):
             sys.stdout.write(line)
     status = process.wait()
+left = sorted(os.listdir(work))
+if left:
+    print(f"{args.stage}: {len(left)} files left in {work}: {', '.join(repr(name) for name in left)}")
 if status != 0:
     with open(log_path) as handle:
         sys.stdout.write("".join(handle.readlines()[-30:]))
