@@ -499,10 +499,36 @@ the SRAM rows, far from every pad; the limit is 1.6%.
    worst. Grey squares hold no cell pin (the SRAMs and the pad ring). Drawn by
    ``tests/layout/ir_map.py`` from the sign-off run's reports.
 
+The two parts at the board
+--------------------------
+
+The two parts share the pinout, the pad ring, the registers and the protocols, and a board built
+for one takes the other. They differ in the number of compression lanes, which the design file of
+each sets as a define, and in what follows from it:
+
+===============================  ==============================  ==============================
+                                 ``spirula`` (release 1.0)       ``spirula_two_lane``
+===============================  ==============================  ==============================
+design file                      ``design.json``                 ``designs/spirula_two_lane.json``
+compression lanes                1                               2
+longest replica                  128 taps                        256 taps
+IDCODE                           ``0x15B50001``                  ``0x15B52001``
+BSDL                             ``build/bsdl/spirula.bsd``      ``build/spirula_two_lane/bsdl/spirula.bsd``
+die                              3,405 x 2,407.86 um             3,405 x 2,509.92 um
+power at the workload            34.08 mW, 128 taps (r25)        49.18 mW, 256 taps (d07)
+hand-off views                   ``build/flow/handoff/``         ``build/spirula_two_lane/flow/handoff/``
+===============================  ==============================  ==============================
+
+Both BSDL files name the entity ``spirula`` and differ in their IDCODE, so a test program
+must pick the file by the IDCODE that it reads. The derivative's die is 102.06 um taller, so the
+pad coordinates of the table in Pads hold for release 1.0 only; the derivative's come from its
+own LEF abstract. A supply sized for the two-lane part also serves release 1.0.
+
 Hand-off views
 --------------
 
-``make -C flow handoff`` writes the views of the final database into ``build/flow/handoff/``,
+``make -C flow handoff`` writes the views of the final database into ``build/flow/handoff/``
+(``make -C flow handoff LEVEL=spirula_two_lane``: ``build/spirula_two_lane/flow/handoff/``),
 each from committed scripts (``flow/scripts/handoff*.tcl``); none of them is committed.
 
 ==========================  ==========================================================================

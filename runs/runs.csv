@@ -26,3 +26,5 @@ d04-472-rows,spirula_two_lane,grt,-0.637,-11.3,-0.792,0,,1270519,76943,51.2,3405
 d05-first-full-pass,spirula_two_lane,eco,0.080,0.0,0.016,0,0,1289347,78196,51.6,3405 x 2510,2685 x 1784,2,6aad9d1
 d06-clock-branches,spirula_two_lane,eco,0.022,0.0,0.021,0,0,1281420,77723,51.4,3405 x 2510,2685 x 1784,2,e59d3c3
 r24-rebuild-e59d3c3,spirula,eco,0.012,0.0,0.003,0,0,1110912,63737,50.8,3405 x 2408,2685 x 1682,1,e59d3c3
+d07-eco-last-rounds,spirula_two_lane,eco,0.025,0.0,0.021,0,0,1281650,77745,51.4,3405 x 2510,2685 x 1784,2,e59d3c3
+r25-eco-last-rounds,spirula,eco,0.012,0.0,0.022,0,0,1111115,63750,50.8,3405 x 2408,2685 x 1682,1,e59d3c3

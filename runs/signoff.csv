@@ -20,7 +20,7 @@ spirula_two_lane,bench_lane_cycles,1024
 spirula_two_lane,bench_replica_taps,256
 spirula_two_lane,bench_sustained_end_ns,621816
 spirula_two_lane,bench_sustained_start_ns,211564
-spirula_two_lane,cell_area_um2,1.28142e+06
+spirula_two_lane,cell_area_um2,1.28165e+06
 spirula_two_lane,core_area_um2,4.78983e+06
 spirula_two_lane,die_area_um2,8.54628e+06
 spirula_two_lane,excepted_endpoints,7112
@@ -29,8 +29,8 @@ spirula_two_lane,hold_slack_ns,0.020717
 spirula_two_lane,max_delays_ns,183.402
 spirula_two_lane,multicycles,7
 spirula_two_lane,period_ns,8.68
-spirula_two_lane,power_mw,49.1736
-spirula_two_lane,setup_slack_ns,0.021814
+spirula_two_lane,power_mw,49.1848
+spirula_two_lane,setup_slack_ns,0.024582
 spirula_two_lane,synth_cells,66578
 spirula_two_lane,timed_endpoints,120849
-spirula_two_lane,wire_length_um,4.74442e+06
+spirula_two_lane,wire_length_um,4.74322e+06
