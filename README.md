@@ -125,8 +125,8 @@ release 1.0's are in `flow/spirula_two_lane.settings`, and its build goes to
 Both parts:
 
 - Release 1.1 is not made: it needs one `make signoff SIGNOFF_ARGS="--record ..."` from a clean
-  checkout with an empty build folder (four to five hours of flow for both parts side by side, then the
-  sign-off runs and own checks), followed by `signoff run signoff/LEVEL.toml --release` on each.
+  checkout with an empty build folder (four to five hours of flow for both parts side by side,
+  then the sign-off runs and own checks), followed by `signoff run signoff/LEVEL.toml --release` on each.
 - Most hold cells sit on scan links between neighbours whose clocks arrive apart (937 of the
   derivative's 2,166 in d06). The chains are stitched before the clock tree and are not reordered
   after it.
@@ -148,6 +148,11 @@ Release 1.0 (`spirula`):
 
 Derivative (`spirula_two_lane`):
 
+- The RTL comparison fails inside the whole run (d06 and d07: 744 of 10,104 registers and 596 of
+  2,730 macro inputs reported as differing, 1,377 RTL registers without a partner) and passes
+  alone on the same databases (`signoff run --only rtl`, four runs). It stands in
+  `signoff/pending` as a `tool:` row; no own check of the RTL against the routed netlist stands in
+  for it yet, so the derivative is not signed off.
 - The kit's extra DRC rules (`make extra-drc`) were started on d07's GDS and had not finished
   when this state was written; they have not yet been run to a result on the derivative.
 - The clock-tree balancing adds 974 buffers and about 0.4 ns of insertion delay against release
