@@ -302,7 +302,7 @@ current density          17.42% of the DC limit: pass       20.25% of the DC lim
 IR map                   VDD 1.419 mV, VSS 1.444 mV         VDD 2.016 mV, VSS 1.961 mV
 BSDL                     pass                               pass
 round count              8 of 8 at most: pass               4 of 4 at most: pass
-netlist runs             20 runs, 7 spoiled: pass           not finished at writing
+netlist runs             20 runs, 7 spoiled: pass           20 runs, 7 spoiled: pass
 =======================  =================================  =================================
 
 Each check's spoiled input failed, as it must. Pictures of d07: ``doc/images/spirula_two_lane_routed_d07.png``

@@ -79,7 +79,7 @@ and its own checks. Bold marks a miss.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | 29 of 30, 20 of 20 in control; the survivor is equivalent at two lanes (`pc_sched.sv:187`) |
 | scan | eight chains from `sb_data` to `sd_data`, BSR in Shift-DR | 8 chains of 1,058 to 1,059 flops (8,468 flops); `make scan-shift` passes | 8 chains of 1,149 to 1,150 flops (9,194 flops); `make scan-shift` passes |
 | reset | no control output unknown after reset | 0 unknown of 2,396 samples | 0 unknown of 2,396 samples |
-| MBIST and TAP on the netlist | every macro passing at 115.2 MHz, planted fault read back | pass: 20 runs with zero delay and slow and fast SDF, 7 of them spoiled and failing | started after d07's sign-off run; not finished when this state was written (d06: pass, 20 runs) |
+| MBIST and TAP on the netlist | every macro passing at 115.2 MHz, planted fault read back | pass: 20 runs with zero delay and slow and fast SDF, 7 of them spoiled and failing | pass: 20 runs with zero delay and slow and fast SDF, 7 of them spoiled and failing |
 | round count | `result_round` at most 8 / LANES | 8 of 8 rounds at most in every run | 4 of 4 rounds at most in every run, bit 3 never set |
 
 ## Building and testing
