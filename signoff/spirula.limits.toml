@@ -1,7 +1,8 @@
 # Spirula-SBP sign-off limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
-# ceiling at twice the planned 32,000 cells, since synthesis settings alone move the count by half
+# planned at twice the requirements' estimate of 32,000 cells, since synthesis settings alone move the
+# count by half; the size check allows 1.5 times this, 96,000 synthesised cells
 cells = 64000
 
 [[corner]]
