@@ -24,9 +24,9 @@ cases:
 	$(PYTHON) model/cases.py --design design.json
 	$(PYTHON) model/cases.py --design designs/spirula_two_lane.json
 
-# the bench on the RTL, through the sign-off command
+# the bench on the RTL and its line and branch coverage, through the sign-off command
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(LEVEL_BUILD)/signoff/test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage --out $(LEVEL_BUILD)/signoff/test
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(LEVEL_BUILD)/signoff/mutants

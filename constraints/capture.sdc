@@ -1,4 +1,5 @@
-# Mode capture: the capture pulse of a scan pattern, on clk at 25 MHz with the scan enable low
+# Mode capture: the capture pulse of a scan pattern, on clk at 25 MHz, with the scan enable and the
+# test-mode reset timed as inputs
 set sdc_dir [file dirname [info script]]
 
 # Capture keeps the clocking of shift, with every functional flop on clk and no divided clock,
@@ -13,16 +14,18 @@ source $sdc_dir/test_controls.tcl
 set_case_analysis 1 $test_mode_pin
 set_case_analysis 0 $extest_pin
 set_case_analysis 1 $bsr_drive_pin
-# sb_valid is the scan enable in test mode, low for the capture pulse
-set_case_analysis 0 [get_ports sb_valid]
-# rst_n reaches every flop through the reset bypass and is held high through every pattern
-set_case_analysis 1 [get_ports rst_n]
+# sb_valid, the scan enable in test mode, falls before the capture pulse and rises after it, and
+# rst_n reaches every flop through the reset bypass, so neither is held here: the scan enable is
+# timed to every scan flop, clock gate and the boundary-scan register's capture select, and the
+# test-mode reset for recovery and removal, with the exceptions of rst_n left out.
+set sdc_test_reset 1
 
 source $sdc_dir/ports.sdc
 
-# The sample bus pins carry the scan inputs to the chain heads and are observed by the
-# boundary-scan input cells.
-set sample_bus [get_ports {sb_data[*]}]
+# The sample bus pins carry the scan enable and the scan inputs, against clk at its pin like the
+# scan inputs of shift, and are observed by the boundary-scan input cells. ports.sdc gives rst_n
+# the same window.
+set sample_bus [get_ports {sb_valid sb_data[*]}]
 set_input_delay -clock clk -max [expr {$clk_period / 2}] $sample_bus
 set_input_delay -clock clk -min 0.0 $sample_bus
 

@@ -1,9 +1,12 @@
 # Asynchronous inputs and clock-domain crossings
 
 # rst_n is released through a two-flop synchroniser in each domain. The bound keeps the
-# release at every first stage within one clk period, and its hold means nothing.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
-set_false_path -hold -from [get_ports rst_n]
+# release at every first stage within one clk period, and its hold means nothing. Mode capture
+# (sdc_test_reset) times rst_n as the test-mode reset instead, recovery and removal.
+if {!([info exists sdc_test_reset] && $sdc_test_reset)} {
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+  set_false_path -hold -from [get_ports rst_n]
+}
 
 # trig_ping is held for four clk cycles and synchronised. A bound of one clk period keeps
 # the first stage's sampling well inside that hold.

@@ -4,6 +4,7 @@
     "rtl/spirula_pkg.sv",
     "rtl/cells/clock_gate.sv",
     "rtl/cells/clock_mux.sv",
+    "rtl/cells/delay_line.sv",
     "rtl/cells/scan_tail.sv",
     "rtl/cells/sync_2ff.sv",
     "rtl/angle_solver.sv",
@@ -97,7 +98,10 @@
       "+test=mbist_pass",
       "+test=mbist_abort +sram_fault=u_dl1:92:40",
       "+test=review",
-      "+test=soundings"
+      "+test=soundings",
+      "+test=mbist_tck_stop",
+      "+test=bsr_tap_reset",
+      "+test=mbist_reset"
     ]
   },
   "spec": "doc/plan.rst",

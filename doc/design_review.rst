@@ -106,7 +106,8 @@ or run that covers it. Bench runs are named as in :doc:`verification`.
      - three lanes read two macros at once, 768 cycles a sample
      - trial synthesis of each LANES value (run records)
    * - R16
-     - The locked cell ceiling is twice the planned count.
+     - The cell ceiling, 96,000 (1.5 times the plan of 64,000), is three times the requirements'
+       estimate of 32,000.
      - medium
      - not changed; LANES set nearest 32,000 and utilisation held by the floorplan check
      - trial synthesis record; floorplan check
@@ -154,10 +155,9 @@ or run that covers it. Bench runs are named as in :doc:`verification`.
      - Scan capture (test_mode 1, scan_en 0) is timed in no mode, so hold misses between domains
        that share ``clk`` only in test sign off clean.
      - high
-     - a capture mode with ``clk`` at 40 ns and no functional asynchronous exceptions
-       (``constraints/capture.sdc``)
-     - timed once before the clock tree (no miss between domains); after the tree not yet, and
-       the locked limits name no capture mode, so it stays open in the pending list
+     - mode capture, with ``clk`` at 40 ns, no functional asynchronous exceptions, and the scan
+       enable and the test-mode reset timed as inputs against ``clk``
+     - the whole sign-off run's timing of mode capture at every corner
    * - T1
      - The derivative could not set its lane count or IDCODE through the design file, because
        LANES was only a parameter of ``spirula`` and ``spirula_core`` (default 1) and the IDCODE
@@ -176,7 +176,7 @@ or run that covers it. Bench runs are named as in :doc:`verification`.
        both parts and in each BSDL
    * - T2
      - Sign-off's size check was thought to count ABC's buffers (52,766 cells in release 1.0's
-       netlist, 108,312 at the two-lane trial), which would break the ceiling of 64,000 cells.
+       netlist, 108,312 at the two-lane trial), which would break the ceiling of 96,000 cells.
      - none
      - no fault. The size check leaves buffers and ties aside (41,784 cells in release 1.0's
        netlist, at most 96,000). The buffering still weighs on gate simulation and equivalence,

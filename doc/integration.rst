@@ -288,19 +288,26 @@ the length, because they add no shift cycle. A scan test runs as follows.
    edge of ``tck`` in Update-IR, and the clock multiplexers switch at that moment, so the core
    must be in reset.
 #. Raise ``sb_valid``, move the TAP to Shift-DR and park it there, then release ``rst_n``. In test
-   mode every domain reset is ``rst_n`` straight from its pad, and ``rst_n`` stays high through
-   every pattern.
+   mode every domain reset is ``rst_n`` from its pad through a delay line, and ``rst_n`` stays high
+   through every pattern.
 #. For each pattern, with ``sb_valid`` high, give ``clk`` at least 1,059 cycles at 25 MHz, applying
    the scan inputs on ``sb_data[7:0]`` and reading the scan outputs on ``sd_data[7:0]``. The
    constraints take the scan inputs as arriving up to 20 ns after the rising edge of ``clk`` at
    its pin, and the scan outputs as needed 20 ns before the next edge.
-#. Lower ``sb_valid`` and give one ``clk`` pulse to capture. In SCAN_MODE the core takes
+#. Lower ``sb_valid`` and give one ``clk`` pulse to capture, then raise it again. Like the scan
+   inputs, ``sb_valid`` may change from the rising edge of ``clk`` at its pin to 20 ns after it:
+   it falls within 20 ns after the last shift edge and rises within 20 ns after the capture edge.
+   Mode capture times it so against ``clk``, and ``rst_n`` (the test-mode reset) in the same
+   window. In SCAN_MODE the core takes
    ``sb_valid``, ``sb_data`` and ``trig_ping`` from the boundary-scan input cells, which are
    loaded through ``tdi``, so these cells are part of each pattern.
 #. To leave, assert ``rst_n``, load BYPASS or reset the TAP, release ``rst_n`` and send a replica.
 
 The boundary-scan register shifts on ``tck`` while ``sb_valid`` is high, alongside the chains, and
-its output cells capture the core's values while ``sb_valid`` is low. ``make scan-shift`` checks
+its output cells capture the core's values while ``sb_valid`` is low. Mode capture bounds the path
+from ``sb_valid`` to the register's capture select by one ``clk`` period from the ``clk`` edge, the
+bound between ``clk`` and ``tck``, and does not check its hold against ``tck``, so the tester changes
+``sb_valid`` away from the rising edges of ``tck``. ``make scan-shift`` checks
 the chain lengths and links on the stitched netlist, and the capture pulse has not been simulated.
 No ATPG patterns have been generated yet.
 
@@ -310,7 +317,8 @@ Memory BIST
 MBIST_RUN runs March C- on all eleven SRAM macros at the core clock, one macro at a time, and
 MBIST_STATUS reads the result. A tester does the following.
 
-#. Load MBIST_RUN and enter Run-Test/Idle. The run starts when the request reaches ``clk``.
+#. Load MBIST_RUN and enter Run-Test/Idle. The request is set on the falling edge of ``tck`` in
+   Run-Test/Idle, so ``tck`` may stop low there, and the run starts when it reaches ``clk``.
 #. Stay in Run-Test/Idle for the length of the march. Any Update-IR or TAP reset
    before the end aborts the run, and asserting ``rst_n`` stops it at once.
 #. Load MBIST_STATUS and shift 123 bits. Bit 0 is ``all done`` and bit 1 ``all pass``. For a
@@ -570,5 +578,8 @@ Known limits of this build
   and the fast delays (``make netlist-sims``), as on r19's.
 * ``tck`` must stay at or below a quarter of the ``clk`` frequency, and ``clk`` must run for
   MBIST, for the STATUS clear and for the release of ``rst_n``.
-* The scan capture mode is timed at 25 MHz like shift. No ATPG patterns exist yet.
+* Mode capture is timed on ``clk`` at the period of shift and, unlike shift, leaves the scan
+  enable (``sb_valid``) and the test-mode reset (``rst_n``) free as inputs against ``clk``, so it
+  times the capture pulse, the scan-enable paths and the reset's recovery and removal. Shift holds
+  both at 1. No ATPG patterns exist yet.
 * The input pads have no pull resistors, so no input may be left floating on the board.

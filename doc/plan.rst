@@ -89,9 +89,9 @@ mode       what runs                                          case analysis
 =========  =================================================  ==================================
 func       everything, TAP in BYPASS, IDCODE or SAMPLE        test_mode 0, scan_en 0
 mbist      March C- on the macros through their BIST ports    BIST enable 1
-shift      scan shift at 25 MHz on ``clk`` through the pads   test_mode 1, scan_en 1
+shift      scan shift at 25 MHz on ``clk`` through the pads   test_mode 1, scan_en 1, rst_n 1
 bscan      EXTEST and SAMPLE/PRELOAD on ``tck``               boundary-scan control
-capture    the capture pulse of a scan pattern at 25 MHz      test_mode 1, scan_en 0
+capture    the capture pulse of a scan pattern at 25 MHz      test_mode 1; scan_en, rst_n free
 =========  =================================================  ==================================
 
 The four domains meet only at designed crossings. The sample FIFO crosses ``sb_clk`` to ``clk``
@@ -100,9 +100,13 @@ TAP's requests to the core (MBIST start, STATUS capture and clear) cross ``tck``
 synchronised handshakes. ``sd_clk_div`` is derived from ``clk``, so the byte hand-off into
 ``sd_tx`` is timed as a synchronous path.
 
-Scan capture, with test_mode 1 and scan_en 0, is not one of the four modes. Its hold timing
-between domains that are clocked apart in function and share ``clk`` in test is therefore not yet
-signed off; a capture mode is to be added with scan insertion.
+Mode capture has ``test_mode`` 1 (SCAN_MODE) and ``clk`` at the period of shift, with every
+functional flop on ``clk``. Unlike shift, it leaves ``sb_valid`` (the scan enable) and ``rst_n``
+(the test-mode reset, which reaches every flop through the reset bypass in test mode) free and
+times them as inputs against ``clk``. It therefore times the capture pulse's data paths, the
+scan-enable paths to every scan flop, clock gate and the boundary-scan register's capture select,
+and the recovery and removal of the test-mode reset. Shift holds ``sb_valid`` and ``rst_n`` at 1
+and times the shift paths.
 
 Memories
 --------

@@ -2,8 +2,8 @@ Test structure
 ==============
 
 The chip is tested through an IEEE 1149.1 TAP on the five east pads. The TAP and the
-boundary-scan register run on ``tck`` and are reset by ``trst_n`` (or by five TCK cycles
-with TMS high). Private instructions start a March C- memory BIST on all eleven SRAM macros
+boundary-scan register run on ``tck`` and are reset by ``trst_n`` or in Test-Logic-Reset
+(five TCK cycles with TMS high), both stages of the boundary-scan register to 0. Private instructions start a March C- memory BIST on all eleven SRAM macros
 at the core clock, read its result and the fault status, and put the chip into scan mode,
 where the bus pads carry the internal scan chains. ``rst_n`` never touches the TAP, the
 boundary-scan register or ``test_mode``, and ``trst_n`` never touches the datapath.
@@ -24,8 +24,10 @@ compares it with the expected background and keeps the address of the first mism
 full run takes 10 x 4,352 = 43,520 operations, and ``bist_hold`` is high for 43,581 clk
 cycles (0.378 ms) in simulation.
 
-A run starts when the TAP enters Run-Test/Idle with MBIST_RUN loaded. The request reaches
-the ``clk`` domain through a synchroniser, and the sequencer then works as follows:
+A run starts when the TAP enters Run-Test/Idle with MBIST_RUN loaded: the request is set on
+the falling edge of ``tck`` in Run-Test/Idle, so ``tck`` may stop low right after the rising edge
+that enters it. The request reaches the ``clk`` domain through a synchroniser, and the sequencer
+then works as follows:
 
 #. It raises ``bist_hold``. Every functional unit drops its SRAM enables from the second
    cycle on and returns to its reset state.
@@ -40,7 +42,10 @@ The run continues while MBIST_RUN stays loaded, and the TAP may sit in Run-Test/
 Update-IR or TAP reset aborts it through the same exit (steps 3 and 4 end early). An
 aborted run leaves ``all done`` at 0 and sets fault cause BIST_ABORT. Loading MBIST_RUN
 again and entering Run-Test/Idle starts a new run. Asserting ``rst_n`` during a run stops it
-at once, without the exit sequence, and ``rst_n`` alone never starts a run.
+at once, without the exit sequence, and ``rst_n`` alone never starts a run. The accesses stop
+at once, and each collar's ``A_BIST_EN`` register, which has no asynchronous reset, follows on
+the first ``clk`` edge of the reset, so no access falls on the clock edges next to that change
+either.
 
 The march destroys the memory contents. After MBIST, ``rst_n`` and a new replica packet are
 needed before functional use.
@@ -55,8 +60,11 @@ with ``rst_n`` low, because the clock multiplexers switch at that moment. In tes
 
 * the ``sb_clk`` and ``sd_clk_div`` domains are clocked by ``clk`` through their clock
   multiplexers (``u_clk_rst/u_sb_clk_mux`` and ``u_clk_rst/u_sd_clk_mux``),
-* each domain reset is ``rst_n`` straight from the pad, taken after its synchroniser,
-* clock gates are enabled by ``scan_en``,
+* each domain reset is ``rst_n`` from the pad through a delay line of six delay cells, taken
+  after its synchroniser,
+* clock gates are enabled by ``scan_en``, which is ``sb_valid`` from the pad through a delay
+  line of six delay cells; the delay lines hold the hold and removal checks at the flops behind
+  the clock multiplexers, whose clock comes late,
 * the bus pads are steered as in the table below.
 
 .. list-table::

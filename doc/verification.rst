@@ -95,61 +95,72 @@ the next ``rst_n``.
 Runs
 ----
 
-================  ===========  ==================================================================
-run               clk cycles   what it checks
-================  ===========  ==================================================================
-``workload``      about 186 k  sustained compression with an asymmetric chirp replica of KMAX taps
-                               (128 with one lane): 300 samples before the window, then 48 window
-                               cells in two blocks of 24 at 1,152 cycles a sample, every byte of
-                               the soundings against the model, no fault; STATUS read after the
-                               window for ``FIGURE lane_cycles``; two pings with impulse replicas
-                               of 128 and 64 taps for the pin-level cross-check
-``resets``        about 35 k   ``rst_n`` in mid-ping and mid-packet, released while the same run of
-                               ``sb_valid`` goes on; ``rst_n`` on an idle bus with a replica packet
-                               starting in the first ``sb_clk`` cycle after release, which must be
-                               discarded (the following trigger is refused); the TAP keeps BYPASS
-                               across ``rst_n``; ``trst_n`` in mid-ping leaves the soundings exact,
-                               and IDCODE is read in the first ``tck`` cycle after it
-``pings``         about 79 k   window start and length changed between two pings while the first
-                               ping's second block is still in the back end (no ``trig_done`` yet at
-                               the second trigger); scaling and sound speed changed in mid-ping
-                               reach only the next ping; history kept for an unchanged geometry and
-                               dropped by CONTROL bit 1, with cells whose ambiguity only the history
-                               resolves; history dropped when only the window length, only the
-                               wavelength or only the replica length changes (D3)
-``tap``           about 22 k   IDCODE after ``trst_n`` and after five TMS-high cycles, IDCODE
-                               pass-through, BYPASS for 1111 and six unused codes, STATUS read and
-                               clear of a PKT_ERROR, a cause set again just after its clear, which
-                               must stay set, SAMPLE/PRELOAD capture of the input pins, EXTEST on
-                               every output pin, a 33-cell register between ``tdi`` and ``tdo``
-                               under SAMPLE/PRELOAD, EXTEST and SCAN_MODE (loaded with ``rst_n``
-                               low, shifting with ``sb_valid`` high), SCAN_MODE with the core
-                               running, then a ping
-``mbist_pass``    about 67 k   MBIST_RUN started in mid-ping: ``sd_valid`` stays low, a trigger
-                               during the march is refused, every macro done and passing within
-                               48,000 cycles, replica and histories invalid afterwards; ``rst_n``,
-                               a reload and an exact ping follow
-``mbist_abort``   about 77 k   with ``+sram_fault=u_echo2:163:5`` the march fails on ``u_echo2``
-                               alone with first failing address 163; a second march ended by
-                               ``trst_n`` after 12,000 cycles reports not done and sets
-                               BIST_ABORT; ``rst_n``, a reload and an exact ping follow
-``review``        about 132 k  FIFO_OVERFLOW from a 129-beat packet during the post-reset clear;
-                               trigger refused with no valid replica, and the cause cleared by
-                               CONTROL; nine malformed packets; the trigger rules (D5), the replica
-                               rules (D2), a replica header of KMAX + 1 taps and the wrong ambiguity
-                               near nadir (D4), as described below; causes read and cleared by
-                               STATUS
-``soundings``     about 91 k   a flat bottom at 1.5 m behind a 16-tap replica, with phase noise and
-                               three wrong-ambiguity cells: across-track distance is not monotonic,
-                               cells land behind the newest open bin and one is dropped behind the
-                               oldest; the soundings lie on the bottom, which holds only with the
-                               K-1 filter delay in the range; then a weak echo on a turn boundary,
-                               and a ping whose first result waits for a busy binner
-================  ===========  ==================================================================
+==================  ===========  ==================================================================
+run                 clk cycles   what it checks
+==================  ===========  ==================================================================
+``workload``        about 186 k  sustained compression with an asymmetric chirp replica of KMAX taps
+                                 (128 with one lane): 300 samples before the window, then 48 window
+                                 cells in two blocks of 24 at 1,152 cycles a sample, every byte of
+                                 the soundings against the model, no fault; STATUS read after the
+                                 window for ``FIGURE lane_cycles``; two pings with impulse replicas
+                                 of 128 and 64 taps for the pin-level cross-check
+``resets``          about 35 k   ``rst_n`` in mid-ping and mid-packet, released while the same run of
+                                 ``sb_valid`` goes on; ``rst_n`` on an idle bus with a replica packet
+                                 starting in the first ``sb_clk`` cycle after release, which must be
+                                 discarded (the following trigger is refused); the TAP keeps BYPASS
+                                 across ``rst_n``; ``trst_n`` in mid-ping leaves the soundings exact,
+                                 and IDCODE is read in the first ``tck`` cycle after it
+``pings``           about 79 k   window start and length changed between two pings while the first
+                                 ping's second block is still in the back end (no ``trig_done`` yet at
+                                 the second trigger); scaling and sound speed changed in mid-ping
+                                 reach only the next ping; history kept for an unchanged geometry and
+                                 dropped by CONTROL bit 1, with cells whose ambiguity only the history
+                                 resolves; history dropped when only the window length, only the
+                                 wavelength or only the replica length changes (D3)
+``tap``             about 22 k   IDCODE after ``trst_n`` and after five TMS-high cycles, IDCODE
+                                 pass-through, BYPASS for 1111 and six unused codes, STATUS read and
+                                 clear of a PKT_ERROR, a cause set again just after its clear, which
+                                 must stay set, SAMPLE/PRELOAD capture of the input pins, EXTEST on
+                                 every output pin, a 33-cell register between ``tdi`` and ``tdo``
+                                 under SAMPLE/PRELOAD, EXTEST and SCAN_MODE (loaded with ``rst_n``
+                                 low, shifting with ``sb_valid`` high), SCAN_MODE with the core
+                                 running, then a ping
+``mbist_pass``      about 67 k   MBIST_RUN started in mid-ping: ``sd_valid`` stays low, a trigger
+                                 during the march is refused, every macro done and passing within
+                                 48,000 cycles, replica and histories invalid afterwards; ``rst_n``,
+                                 a reload and an exact ping follow
+``mbist_abort``     about 77 k   with ``+sram_fault=u_echo2:163:5`` the march fails on ``u_echo2``
+                                 alone with first failing address 163; a second march ended by
+                                 ``trst_n`` after 12,000 cycles reports not done and sets
+                                 BIST_ABORT; ``rst_n``, a reload and an exact ping follow
+``review``          about 132 k  FIFO_OVERFLOW from a 129-beat packet during the post-reset clear;
+                                 trigger refused with no valid replica, and the cause cleared by
+                                 CONTROL; nine malformed packets; the trigger rules (D5), the replica
+                                 rules (D2), a replica header of KMAX + 1 taps and the wrong ambiguity
+                                 near nadir (D4), as described below; causes read and cleared by
+                                 STATUS
+``soundings``       about 91 k   a flat bottom at 1.5 m behind a 16-tap replica, with phase noise and
+                                 three wrong-ambiguity cells: across-track distance is not monotonic,
+                                 cells land behind the newest open bin and one is dropped behind the
+                                 oldest; the soundings lie on the bottom, which holds only with the
+                                 K-1 filter delay in the range; then a weak echo on a turn boundary,
+                                 and a ping whose first result waits for a busy binner
+``mbist_tck_stop``  about 51 k   MBIST_RUN loaded and ``tck`` stopped low right after the rising
+                                 edge into Run-Test/Idle for 48,000 cycles: every macro done and
+                                 passing, no BIST_ABORT in STATUS
+``bsr_tap_reset``   about 1 k    SAMPLE/PRELOAD of all ones into the boundary-scan register, a TAP
+                                 reset by five TMS-high cycles, then EXTEST: every output pin that
+                                 a boundary cell drives is 0 from the falling edge of ``tck`` in
+                                 Update-IR
+``mbist_reset``     about 218 k  ``rst_n`` asserted at eight moments of a march, from 100 to 43,000
+                                 cycles after its start and at different phases of ``clk``; the SRAM
+                                 models report no access next to an ``A_BIST_EN`` change, and a
+                                 last march passes
+==================  ===========  ==================================================================
 
-The cycle counts are those of the RTL simulation with one lane. All eight runs together take about
-5 s in Verilator, the longest (``workload``) under 1.5 s. The watchdog limit of each run is about twice
-its stimulus, counting 1,152 cycles a cell for the back end. Run ``mbist_abort`` needs the plusarg
+The cycle counts are those of the RTL simulation with one lane. The eleven runs together take
+3.3 s of simulation in Verilator, and the bench check about 24 s with its build. The watchdog
+limit of each run is about twice its stimulus, counting 1,152 cycles a cell for the back end. Run ``mbist_abort`` needs the plusarg
 ``+sram_fault=u_echo2:163:5``, which the SRAM simulation models take (see :doc:`test`).
 
 The two-lane derivative
@@ -157,7 +168,8 @@ The two-lane derivative
 
 ``make cases`` writes the derivative's stimulus from its own design file
 (``designs/spirula_two_lane.json``, ``SPIRULA_LANES`` = 2) into ``tests/cases/two_lane``, and its
-bench runs the same testbench over nine runs. KMAX is then 256, and the runs differ from release
+bench runs the same testbench over twelve runs: the eleven above (from the case folders where a
+run has one) and ``replica_lengths``. KMAX is then 256, and the runs differ from release
 1.0's in these points:
 
 - ``workload`` compresses with the full 256-tap chirp replica over 40 window cells in two blocks of
@@ -172,8 +184,9 @@ bench runs the same testbench over nine runs. KMAX is then 256, and the runs dif
 - ``mbist_abort`` plants its fault in ``u_dl1`` (``+sram_fault=u_dl1:92:40``, first failing
   address 92), and ``tap`` reads the derivative's IDCODE, 0x15B52001.
 
-Release 1.0 keeps the eight runs that it was signed off with; the generator takes the runs by the
-lane count of the design file.
+Release 1.0 was signed off with the first eight runs; the generator takes the runs by the lane
+count of the design file, and the last three runs, sequenced by the bench itself, read no case
+folder.
 
 The generator also asserts what each case is meant to contain, so a change of the model that
 makes a case trivial stops ``make cases``: for example that the soundings run has a non-monotonic

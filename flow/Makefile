@@ -136,7 +136,7 @@ route: grt
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/route.tcl
 
 # final.odb is the routed database after the ECO, which repairs nothing when nothing is left:
-# a setup pass at the slow corner alone, a hold pass of the scan paths under mode shift, then a
+# a setup pass at the slow corner alone, a hold pass of the scan paths under mode capture, then a
 # hold pass at both corners with the last single-pin fixes in its session (eco_last.tcl)
 eco: route timing-route
 	@ECO_PASS=setup STA_CORNERS=slow $(STAGE) eco_setup --prefixes ECO_ PEX_ \
@@ -146,7 +146,7 @@ eco: route timing-route
 	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/eco_setup.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
-	@ECO_PASS=test ECO_TEST_SDC=$(dir $(FUNC_SDC))shift.sdc $(STAGE) eco_test --prefixes ECO_ PEX_ \
+	@ECO_PASS=test ECO_TEST_SDC=$(dir $(FUNC_SDC))capture.sdc $(STAGE) eco_test --prefixes ECO_ PEX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
 	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
 	  --inputs $(BUILD)/eco_setup.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef \

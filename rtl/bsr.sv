@@ -1,6 +1,7 @@
 // Boundary-scan register, 33 cells, cell 0 next to tdo.
 // Input cells capture the pad and output cells capture the core's value; output
-// cells have an update stage that drives the pad in EXTEST and SCAN_MODE. In
+// cells have an update stage that drives the pad in EXTEST and SCAN_MODE. Both
+// stages clear on trst_n and in Test-Logic-Reset. In
 // SCAN_MODE with the TAP parked in Shift-DR, scan_en takes over: high shifts,
 // low makes the output cells capture while the input cells hold the values they
 // apply to the core.
@@ -14,6 +15,7 @@ module bsr (
   input  logic        capture,
   input  logic        shift,
   input  logic        update,
+  input  logic        tap_reset,
   input  logic        test_mode,
   input  logic        scan_en,
 
@@ -76,6 +78,8 @@ module bsr (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       chain <= '0;
+    end else if (tap_reset) begin
+      chain <= '0;
     end else if (scan_capture) begin
       chain <= (parallel_in & OUTPUT_CELLS) | (chain & ~OUTPUT_CELLS);
     end else if (capture) begin
@@ -90,6 +94,8 @@ module bsr (
   // update stage, output cells only
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
+      update_stage <= '0;
+    end else if (tap_reset) begin
       update_stage <= '0;
     end else if (update) begin
       update_stage <= {chain[29:28], chain[9:0]};

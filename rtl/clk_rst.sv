@@ -1,8 +1,8 @@
 // Clock and reset generation.
 // Each domain releases rst_n through its own two-flop synchroniser. In test mode
 // the sb_clk and sd_clk_div domains run on clk and every domain reset comes
-// straight from the rst_n pad, so that scan shift through a synchroniser cannot
-// reset the chains.
+// from the rst_n pad through a delay line, not a synchroniser, so that scan
+// shift through a synchroniser cannot reset the chains.
 module clk_rst (
   input  logic clk,
   input  logic sb_clk,
@@ -20,6 +20,16 @@ module clk_rst (
   logic       sb_sync_n;
   logic       sd_sync_n;
   logic [1:0] divider;
+  logic       rst_test_n;
+
+  // The test-mode reset passes a delay line, which holds its removal at the flops behind the
+  // test clock multiplexers against an rst_n that changes at the clk pin's edge.
+  delay_line #(
+    .STAGES (6)
+  ) u_rst_test_delay (
+    .a (rst_n),
+    .y (rst_test_n)
+  );
 
   // clk domain
   sync_2ff u_clk_sync (
@@ -29,7 +39,7 @@ module clk_rst (
     .q     (clk_sync_n)
   );
 
-  assign rst_clk_n = test_mode ? rst_n : clk_sync_n;
+  assign rst_clk_n = test_mode ? rst_test_n : clk_sync_n;
 
   // sounding clock, clk / 4 with 50% duty
   always_ff @(posedge clk or negedge rst_clk_n) begin
@@ -65,7 +75,7 @@ module clk_rst (
     .q     (sb_sync_n)
   );
 
-  assign rst_sb_n = test_mode ? rst_n : sb_sync_n;
+  assign rst_sb_n = test_mode ? rst_test_n : sb_sync_n;
 
   sync_2ff u_sd_sync (
     .clk   (sd_clk_div),
@@ -74,6 +84,6 @@ module clk_rst (
     .q     (sd_sync_n)
   );
 
-  assign rst_sd_n = test_mode ? rst_n : sd_sync_n;
+  assign rst_sd_n = test_mode ? rst_test_n : sd_sync_n;
 
 endmodule

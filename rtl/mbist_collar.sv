@@ -50,17 +50,22 @@ module mbist_collar #(
 
   assign access = select & op_valid;
 
+  // The macro's port select follows bist_en one clk edge later from a register without an
+  // asynchronous reset, so that rst_n, which stops the accesses at once, changes it only on the
+  // first clk edge of the reset, which makes no access, with none on the edge after.
+  always_ff @(posedge clk) begin
+    macro_bist_en <= bist_en;
+  end
+
   // BIST port registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      macro_bist_en <= 1'b0;
       macro_men     <= 1'b0;
       macro_wen     <= 1'b0;
       macro_ren     <= 1'b0;
       macro_addr    <= '0;
       macro_wdata   <= '0;
     end else begin
-      macro_bist_en <= bist_en;
       macro_men     <= access;
       macro_wen     <= access & op_write;
       macro_ren     <= access & ~op_write;

@@ -55,6 +55,7 @@ module spirula_core #(
   logic               bsr_capture;
   logic               bsr_shift;
   logic               bsr_update;
+  logic               bsr_reset;
   logic               bsr_tdo;
   logic               mbist_run;
   logic               mbist_idle;
@@ -78,6 +79,7 @@ module spirula_core #(
     .bsr_capture       (bsr_capture),
     .bsr_shift         (bsr_shift),
     .bsr_update        (bsr_update),
+    .bsr_reset         (bsr_reset),
     .bsr_tdo           (bsr_tdo),
     .mbist_run         (mbist_run),
     .mbist_idle        (mbist_idle),
@@ -116,6 +118,7 @@ module spirula_core #(
     .capture         (bsr_capture),
     .shift           (bsr_shift),
     .update          (bsr_update),
+    .tap_reset       (bsr_reset),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .clk_pad         (clk_i),

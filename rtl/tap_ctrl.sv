@@ -22,6 +22,7 @@ module tap_ctrl #(
   output logic          bsr_capture,
   output logic          bsr_shift,
   output logic          bsr_update,
+  output logic          bsr_reset,
   input  logic          bsr_tdo,
 
   // MBIST
@@ -159,6 +160,7 @@ module tap_ctrl #(
   assign bsr_capture = select_bsr & (state == CAPTURE_DR);
   assign bsr_shift   = select_bsr & (state == SHIFT_DR);
   assign bsr_update  = select_bsr & (state == UPDATE_DR);
+  assign bsr_reset   = (state == RESET);
 
   // clk-domain inputs
   sync_2ff u_mbist_idle_sync (
@@ -213,8 +215,10 @@ module tap_ctrl #(
     end
   end
 
-  // MBIST run request, dropped by any Update-IR or TAP reset
-  always_ff @(posedge tck or negedge trst_n) begin
+  // MBIST run request, dropped by any Update-IR or TAP reset. It is set on the falling edge of tck
+  // in Run-Test/Idle, so that a tester may stop tck there at 0 right after entering it, and it is
+  // low for the tck cycle from Update-IR to Run-Test/Idle, so that clk sees every abort.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_run <= 1'b0;
     end else if ((state == RESET) | (state == UPDATE_IR)) begin

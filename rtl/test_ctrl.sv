@@ -51,8 +51,20 @@ module test_ctrl (
   assign sb_data   = test_mode ? sb_data_cell : sb_data_pad;
   assign trig_ping = test_mode ? trig_ping_cell : trig_ping_pad;
 
-  // scan ports
-  assign scan_en = test_mode & sb_valid_pad;
+  // scan ports; the scan enable reaches the chains through a delay line, which holds its hold
+  // at the flops behind the test clock multiplexers against an sb_valid that changes at the
+  // clk pin's edge
+  logic scan_en_pad;
+
+  assign scan_en_pad = test_mode & sb_valid_pad;
+
+  delay_line #(
+    .STAGES (6)
+  ) u_scan_en_delay (
+    .a (scan_en_pad),
+    .y (scan_en)
+  );
+
   assign scan_in = sb_data_pad[7:0];
 
   // outputs

@@ -298,10 +298,16 @@ module spirula_tb;
 
   // expectation word: [15] a failure expected, [14:11] macro, [8:0] first failing address
   task automatic mbist_finish(input logic [15:0] expectation);
-    logic [127:0] status;
-    int base;
     realtime started = $realtime;
     wait_clk(MBIST_LIMIT_CYCLES);
+    mbist_check(expectation, started);
+  endtask
+
+  // MBIST_STATUS read and compared with the expectation word, for a run asked for at started
+  task automatic mbist_check(input logic [15:0] expectation, input realtime started);
+    logic [127:0] status;
+    int base;
+    string not_done = "";
     mbist_read(status);
     bist_running = 0;
     $display("MBIST_STATUS %h, read %0d clk cycles after the start", status[MBIST_STATUS_LENGTH-1:0],
@@ -313,7 +319,7 @@ module spirula_tb;
     for (int m = 0; m < MACROS; m++) begin
       base = 2 + 11 * m;
       if (status[base] !== 1'b1)
-        fail($sformatf("MBIST macro %0d not done", m));
+        not_done = {not_done, $sformatf(" %0d", m)};
       if (expectation[15] && m == int'(expectation[14:11])) begin
         if (status[base + 1] !== 1'b1)
           fail($sformatf("MBIST macro %0d did not fail", m));
@@ -324,6 +330,8 @@ module spirula_tb;
         fail($sformatf("MBIST macro %0d failed at %h", m, status[base + 2 +: 9]));
       end
     end
+    if (not_done != "")
+      fail({"MBIST macros not done:", not_done});
   endtask
 
   // TAP reset in mid-run: the march stops, reports not done and sets BIST_ABORT.
@@ -628,6 +636,16 @@ module spirula_tb;
   // capture the core's side, so under EXTEST only the input cells are compared.
   // The inputs that would start traffic (sb_valid, trig_ping, rst_n) keep their idle values,
   // because the core may see them in EXTEST.
+  // boundary-scan cells that sit on output pads
+  function automatic logic [BSR_LENGTH-1:0] output_cells();
+    output_cells = '0;
+    output_cells[PIN_SD_CLK] = 1'b1;
+    output_cells[PIN_SD_VALID] = 1'b1;
+    output_cells[PIN_SD_DATA +: 8] = '1;
+    output_cells[PIN_TRIG_DONE] = 1'b1;
+    output_cells[PIN_STAT_FAULT] = 1'b1;
+  endfunction
+
   task automatic tap_boundary();
     logic [127:0] out;
     logic [BSR_LENGTH-1:0] inputs_care;
@@ -641,12 +659,7 @@ module spirula_tb;
     inputs_care[PIN_SB_VALID] = 1'b1;
     inputs_care[PIN_SB_DATA +: 16] = '1;
     inputs_care[PIN_TRIG_PING] = 1'b1;
-    outputs_care = '0;
-    outputs_care[PIN_SD_CLK] = 1'b1;
-    outputs_care[PIN_SD_VALID] = 1'b1;
-    outputs_care[PIN_SD_DATA +: 8] = '1;
-    outputs_care[PIN_TRIG_DONE] = 1'b1;
-    outputs_care[PIN_STAT_FAULT] = 1'b1;
+    outputs_care = output_cells();
     idle_care = '0;
     idle_care[PIN_SD_VALID] = 1'b1;
     idle_care[PIN_TRIG_DONE] = 1'b1;
@@ -690,6 +703,149 @@ module spirula_tb;
     monitor.set_enabled(1);
     expected = '0;
     compare_pins("after EXTEST", pins_now(), expected, idle_care & ~(BSR_LENGTH'(1) << PIN_STAT_FAULT));
+  endtask
+
+  // Runs that the bench sequences itself, from the rules of the interface specification and the
+  // test structure, with no stimulus file and no sounding byte expected.
+  function automatic bit own_run(input string name);
+    return name == "mbist_tck_stop" || name == "bsr_tap_reset" || name == "mbist_reset";
+  endfunction
+
+  // The post-reset clear takes 512 clk cycles; STATUS then shows it done, with no cause, no valid
+  // replica or history and no window active.
+  localparam int CLEAR_CYCLES = 560;
+  localparam logic [31:0] STATUS_AFTER_RESET = 32'h0000_1000;
+  localparam logic [31:0] STATUS_AFTER_RESET_CARE = 32'hF800_FFFF;
+
+  task automatic post_reset_clear();
+    wait_clk(CLEAR_CYCLES);
+    tap_status(STATUS_AFTER_RESET, STATUS_AFTER_RESET_CARE);
+  endtask
+
+  // MBIST_RUN loaded and Run-Test/Idle entered, then tck stopped at 0 for the whole march: the run
+  // starts without another tck edge, every macro is done and passes, and no abort is recorded.
+  localparam int BIST_ABORT_CAUSE = 5;
+
+  task automatic mbist_tck_stop();
+    realtime started;
+    wait_clk(CLEAR_CYCLES);
+    tap.load_instruction(IR_MBIST_RUN);
+    clocks.hold_tck(1'b1);
+    @(negedge tck);
+    started = $realtime;
+    bist_running = 1;
+    wait_clk(MBIST_LIMIT_CYCLES);
+    $display("tck held at 0 in Run-Test/Idle for %0d clk cycles", int'(($realtime - started) / clocks.clk_period));
+    clocks.hold_tck(1'b0);
+    mbist_check(16'h0000, started);
+    if (stat_fault !== 1'b0)
+      fail($sformatf("stat_fault %b after a march with tck stopped, expected 0", stat_fault));
+    tap_status(32'h0, 32'(1) << BIST_ABORT_CAUSE);
+  endtask
+
+  // Five tck cycles with tms high reset the boundary-scan register to its safe value 0: after
+  // SAMPLE/PRELOAD of all ones, a reset by tms and EXTEST, every output pin that a cell drives reads
+  // 0 from the falling edge of tck in Update-IR on. The run ends in EXTEST.
+  localparam int EXTEST_CHECK_CYCLES = 64;
+
+  task automatic bsr_tap_reset();
+    logic [127:0] out;
+    logic [BSR_LENGTH-1:0] outputs_care;
+    logic [BSR_LENGTH-1:0] seen;
+    logic [BSR_LENGTH-1:0] first_seen;
+    int mismatches = 0;
+    realtime first_time = 0.0;
+
+    outputs_care = output_cells();
+
+    tap.load_instruction(IR_SAMPLE);
+    tap.scan_dr(BSR_LENGTH, {95'd0, {BSR_LENGTH{1'b1}}}, out);
+    tap.reset_by_tms();
+
+    pins_from_bsr = 1;
+    monitor.set_enabled(0);
+    fork
+      tap.load_instruction(IR_EXTEST);
+      begin
+        @(tap.update_fall);
+        #1.0;
+        for (int i = 0; i <= EXTEST_CHECK_CYCLES; i++) begin
+          if (i > 0)
+            @(posedge clk);
+          seen = pins_now() & outputs_care;
+          if (seen !== '0) begin
+            if (mismatches == 0) begin
+              first_seen = seen;
+              first_time = $realtime;
+            end
+            mismatches++;
+          end
+        end
+      end
+    join
+    if (mismatches > 0)
+      fail($sformatf("EXTEST after a reset by tms: sd_clk %b sd_valid %b sd_data %h trig_done %b stat_fault %b at %0.1f ns, expected all 0 (%0d of %0d samples wrong)",
+                     first_seen[PIN_SD_CLK], first_seen[PIN_SD_VALID], first_seen[PIN_SD_DATA +: 8],
+                     first_seen[PIN_TRIG_DONE], first_seen[PIN_STAT_FAULT], first_time, mismatches,
+                     EXTEST_CHECK_CYCLES + 1));
+  endtask
+
+  // rst_n in mid-march, at points spread over the macros and at several phases of clk (a fraction
+  // of its period after a rising edge): the run stops at once, and the SRAM models report any
+  // access next to an A_BIST_EN change as an error. Each reset is released on an sb_clk edge and
+  // followed by the post-reset clear, and a complete march closes the run.
+  localparam int MBIST_RESETS = 8;
+  localparam int RESET_HOLD_CYCLES = 8;
+  int reset_cycles [0:MBIST_RESETS-1] = '{100, 4321, 9876, 15003, 21777, 27450, 34567, 43000};
+  real reset_phase [0:MBIST_RESETS-1] = '{0.0, 0.15, 0.5, 0.33, 0.71, 0.08, 0.92, 0.38};
+
+  task automatic mbist_reset();
+    for (int i = 0; i <= MBIST_RESETS; i++) begin
+      post_reset_clear();
+      mbist_start();
+      if (i == MBIST_RESETS)
+        break;
+      wait_clk(reset_cycles[i]);
+      #(reset_phase[i] * clocks.clk_period);
+      rst_n = 1'b0;
+      bist_running = 0;
+      monitor.set_enabled(0);
+      $display("rst_n low %0d clk cycles and %0.2f ns into a march", reset_cycles[i],
+               reset_phase[i] * clocks.clk_period);
+      wait_clk(RESET_HOLD_CYCLES);
+      @(posedge sb_clk);
+      #3.0;
+      rst_n = 1'b1;
+      wait_clk(16);
+      monitor.set_enabled(1);
+    end
+    mbist_finish(16'h0000);
+  endtask
+
+  // watchdog limits, about twice each run
+  function automatic longint own_run_limit(input string name);
+    longint cycles = 0;
+    case (name)
+      "mbist_tck_stop": cycles = MBIST_LIMIT_CYCLES + 6000;
+      "bsr_tap_reset":  cycles = 1200;
+      "mbist_reset": begin
+        for (int i = 0; i < MBIST_RESETS; i++)
+          cycles += reset_cycles[i] + 2500;
+        cycles += MBIST_LIMIT_CYCLES + 4000;
+      end
+      default: cycles = 0;
+    endcase
+    return 2 * cycles;
+  endfunction
+
+  task automatic run_own(input string name);
+    watchdog.set_limit(own_run_limit(name));
+    case (name)
+      "mbist_tck_stop": mbist_tck_stop();
+      "bsr_tap_reset":  bsr_tap_reset();
+      "mbist_reset":    mbist_reset();
+      default:          fail($sformatf("no procedure for run %s", name));
+    endcase
   endtask
 
   task automatic run_stimulus();
@@ -804,8 +960,12 @@ module spirula_tb;
       fail($sformatf("no case folder for %0d lanes", LANES));
     for (int i = 0; i < STIMULUS_DEPTH; i++)
       stimulus[i] = 24'h000000;
-    $readmemh({case_dir, "stimulus.hex"}, stimulus);
-    monitor.load({case_dir, "expected.hex"});
+    if (own_run(test)) begin
+      monitor.clear();
+    end else begin
+      $readmemh({case_dir, "stimulus.hex"}, stimulus);
+      monitor.load({case_dir, "expected.hex"});
+    end
     #1.0;
     monitor.clk_period = clocks.clk_period;
     if (test == "workload")
@@ -822,7 +982,10 @@ module spirula_tb;
     wait_clk(16);
     monitor.set_enabled(1);
 
-    run_stimulus();
+    if (own_run(test))
+      run_own(test);
+    else
+      run_stimulus();
     wait (tap_busy == 0);
     wait_clk(64);
 

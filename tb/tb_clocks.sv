@@ -14,6 +14,10 @@ module tb_clocks (
   // The workload run may lock sb_clk to exactly four clk periods, see lock_sample_clock.
   bit sample_clock_locked = 0;
 
+  // While tck_held is set, tck stops at 0 after its next falling edge, as IEEE 1149.1 allows in
+  // Run-Test/Idle, and the next rising edge comes when it is cleared.
+  bit tck_held = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 8.680;
@@ -24,6 +28,10 @@ module tb_clocks (
 
   task automatic lock_sample_clock();
     sample_clock_locked = 1;
+  endtask
+
+  task automatic hold_tck(input bit on);
+    tck_held = on;
   endtask
 
   always begin
@@ -49,6 +57,7 @@ module tb_clocks (
       #(tck_period / 2.0);
       tck = 1'b0;
       #(tck_period / 2.0);
+      wait (!tck_held);
     end
   end
 

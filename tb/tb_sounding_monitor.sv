@@ -24,13 +24,18 @@ module tb_sounding_monitor (
   realtime last_fall = 0.0;
   realtime last_rise = 0.0;
 
-  task automatic load(input string path);
+  // an empty stream: no byte may arrive
+  task automatic clear();
     for (int i = 0; i < DEPTH; i++)
       expected[i] = 12'hFFF;
-    $readmemh(path, expected);
     for (int i = 0; i < SEGMENTS; i++)
       first_byte_time[i] = -1.0;
     pointer = 0;
+  endtask
+
+  task automatic load(input string path);
+    clear();
+    $readmemh(path, expected);
   endtask
 
   function automatic void fail(input string message);

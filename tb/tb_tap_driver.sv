@@ -12,6 +12,11 @@ module tb_tap_driver (
   int errors = 0;
   bit shifting = 0;
 
+  // triggered on the falling edge of tck in Update-IR or Update-DR of each scan, when a new
+  // instruction or the boundary-scan update stage takes effect
+  event update_fall;
+  bit in_update = 0;
+
   initial begin
     tms = 1'b1;
     tdi = 1'b0;
@@ -27,6 +32,10 @@ module tb_tap_driver (
   // TMS and TDI change on the falling edge, TDO is read on the rising edge.
   task automatic step(input logic mode, input logic data, output logic out);
     @(negedge tck);
+    if (in_update) begin
+      in_update = 0;
+      -> update_fall;
+    end
     tms = mode;
     tdi = data;
     @(posedge tck);
@@ -72,6 +81,7 @@ module tb_tap_driver (
     end
     shifting = 0;
     step_quiet(1'b1);
+    in_update = 1;
     step_quiet(1'b0);
   endtask
 

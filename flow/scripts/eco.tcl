@@ -3,7 +3,8 @@
 # Each pass writes its database before extraction, which drops the router's patches and left
 # wires that the next detailed_route refused (DRT-1010) in run r12.
 #   ECO_PASS=test   hold of the scan shift and capture paths at both corners, under the
-#                   constraints of mode shift (ECO_TEST_SDC), which mode func holds constant
+#                   constraints of mode capture (ECO_TEST_SDC), which leave the scan enable and
+#                   the test-mode reset free and so cover the paths of mode shift too
 #   ECO_PASS=hold   hold at both corners; writes the final database
 # With both corners in one session the divided and forwarded clocks take latencies from the wrong
 # corner, so setup is judged and repaired with the slow corner alone.
@@ -216,12 +217,13 @@ if {$pass eq "setup"} {
 } elseif {$pass eq "test"} {
   # Sign-off found 0.14 ns less hold than this pass on the paths from the scan input pads to the
   # chain heads (run r12), which take their clock through the sample domain's test clock mux.
-  # Those paths are repaired against inputs that come ECO_TEST_INPUT_MARGIN earlier.
-  set_input_delay -clock clk -min -$::env(ECO_TEST_INPUT_MARGIN) [get_ports {sb_data[*]}]
+  # Those paths, and those of the scan enable and the test-mode reset, are repaired against
+  # inputs that come ECO_TEST_INPUT_MARGIN earlier.
+  set_input_delay -clock clk -min -$::env(ECO_TEST_INPUT_MARGIN) [get_ports {sb_data[*] sb_valid rst_n}]
   set repair_hold 0
   foreach corner $::sta_corners {
     set hold [expr {[sta::worst_slack_scene [sta::find_scene $corner] min] * 1e9}]
-    puts [format "eco: mode shift, %s corner, hold WNS %.3f ns" $corner $hold]
+    puts [format "eco: mode capture, %s corner, hold WNS %.3f ns" $corner $hold]
     if {$hold < 0} {
       set repair_hold 1
     }
@@ -237,7 +239,7 @@ if {$pass eq "setup"} {
     write_db $build/eco_test.odb
     extract_corners $build/eco_test
   } else {
-    puts "eco: no hold repair in mode shift"
+    puts "eco: no hold repair in mode capture"
     write_db $build/eco_test.odb
   }
 } else {
@@ -302,6 +304,22 @@ if {$pass eq "setup"} {
     }
   }
   puts "eco: $moved signal ports drawn on TopMetal1 of their bond pads"
+
+  # the RTL's delay lines as synthesis wrote them
+  set handle [open $build/synth.v]
+  set written [regexp -all -line {^\s*sg13g2_dlygate4sd3_1 \\\S*_delay\.g_stage} [read $handle]]
+  close $handle
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[string match {*_delay.g_stage*.u_cell} [$inst getName]] && \
+        [[$inst getMaster] getName] eq "sg13g2_dlygate4sd3_1"} {
+      incr kept
+    }
+  }
+  if {$kept != $written || $written == 0} {
+    error "eco: $kept delay-line cells in the database, $written in the synthesised netlist"
+  }
+  puts "eco: $kept delay-line cells, as synthesised"
 
   write_db $build/final.odb
   write_def $build/final.def

@@ -17,8 +17,36 @@ link_design $::env(SYNTH_TOP)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The RTL's delay lines (rtl/cells/delay_line.sv) stay through buffer removal. They are free
+# again after it, since the resizer cannot buffer a net with a dont_touch load; no later repair
+# removes a buffer off a failing path, and the final stage counts them again.
+proc delay_line_cells {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {*_delay.g_stage*.u_cell} [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set delay_cells [delay_line_cells]
+if {[llength $delay_cells] == 0} {
+  error "floorplan: no delay-line cell found"
+}
+foreach inst $delay_cells {
+  $inst setDoNotTouch 1
+}
+
 # ABC's buffers go, and synthesis area is counted without them
 remove_buffers
+
+if {[llength [delay_line_cells]] != [llength $delay_cells]} {
+  error "floorplan: buffer removal took delay-line cells"
+}
+foreach inst $delay_cells {
+  $inst setDoNotTouch 0
+}
+puts "floorplan: [llength $delay_cells] delay-line cells kept"
 
 # instances by query
 proc find_instance {name} {

@@ -31,6 +31,7 @@ module sram_1p_model #(
   logic                 fault_value;
   logic                 bist_en_before;
   logic                 access_before;
+  bit                   armed;
   int                   violations;
 
   wire                  clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
@@ -134,18 +135,25 @@ module sram_1p_model #(
 
   assign A_DOUT = dout;
 
-  // No access is allowed on the clock edges just before and just after A_BIST_EN changes.
+  // No access is allowed on the clock edges just before and just after A_BIST_EN changes. Each
+  // violation is an $error, which fails the run. The check starts at the first edge with A_BIST_EN
+  // low and no access, that is once the reset has acted, so that a start from random or all-ones
+  // flop values is not judged.
   initial begin
     bist_en_before = 1'b0;
     access_before  = 1'b0;
+    armed          = 1'b0;
   end
 
   always @(posedge A_CLK) begin
     logic access_now;
     access_now = men && (wen || ren);
-    if ((A_BIST_EN !== bist_en_before) && (access_now || access_before)) begin
+    if (!armed) begin
+      armed = (A_BIST_EN === 1'b0) && (access_now === 1'b0);
+    end else if ((A_BIST_EN !== bist_en_before) && (access_now || access_before)) begin
       violations = violations + 1;
       $display("ERROR: sram model %m: access next to an A_BIST_EN change at %0t", $realtime);
+      $error("access next to an A_BIST_EN change, %0d in this macro", violations);
     end
     bist_en_before = A_BIST_EN;
     access_before  = access_now;
