@@ -65,7 +65,8 @@ Sample bus
 ----------
 
 The host sends packets. A packet is one unbroken run of ``sb_valid`` high, one 16-bit beat on
-each rising edge of ``sb_clk``. The first beat is the header, with the packet type in bits 15 to
+each rising edge of ``sb_clk``. ``sb_clk`` may stop only after the second rising edge that follows
+a packet's last beat. The first beat is the header, with the packet type in bits 15 to
 12 and an argument in bits 11 to 0. Payload beats follow. Signed values are two's complement,
 and every field of a configuration packet is a whole beat, unsigned.
 
@@ -152,12 +153,17 @@ A rising edge of ``trig_ping`` asks for a ping. It is accepted only when all of 
 - the memories have been cleared after ``rst_n``
 - memory BIST is not running
 
-Otherwise the trigger is ignored, TRIG_REFUSED is set and no ``trig_done`` follows. An accepted
+Otherwise the trigger is ignored, TRIG_REFUSED is set and no ``trig_done`` follows. A
+``trig_ping`` that is already high when ``rst_n`` is released counts as a rising edge, and is
+refused with TRIG_REFUSED. An accepted
 trigger copies the shadow configuration, the replica length and the ping's sequence number into
 a ping descriptor, which travels with the ping's blocks through the chip. Sequence numbers count
 accepted triggers from 0 after ``rst_n`` and wrap at 256.
 
-The first SAMPLE packet that completes after the trigger is sample 0 of the ping. Samples
+The first SAMPLE packet that completes after the trigger is sample 0 of the ping. At the pins, a
+SAMPLE packet that ends (the rising edge of ``sb_clk`` after its last beat) less than eight ``clk``
+cycles before the rising edge of ``trig_ping`` may be sample 0 or the last sample before time
+zero. Samples
 ``start`` to ``start + length - 1`` are compressed, and sample ``start + i`` gives range cell
 ``i``. Cells ``0`` to ``B-1`` form the first block and the rest the second, where B is the block
 size. Each block fills one bank of the echo lines. When the back end still holds the bank that a
@@ -179,7 +185,8 @@ depends on the replica length, on the part's lane count and on the back end's wo
 ============  =====  =========================================================================
 record        bytes  content
 ============  =====  =========================================================================
-header        6      0xA5, sequence number, window start (2 bytes), window length (2 bytes)
+header        6      0xA5, sequence number, window start (2 bytes), window length (2 bytes, as
+                     configured, also for a ping cut by an echo overrun)
 sounding      8      {1, 0, 0, 0, 0, 0, side, bin[8]}, bin[7:0], across-track distance (2 bytes,
                      cm), depth (2 bytes, cm), cell count (saturates at 255), XOR of bytes 0 to 6
 trailer       6      0x5A, sequence number, soundings sent (2 bytes), cells dropped (2 bytes)
@@ -208,8 +215,7 @@ bit  cause             set when
 ===  ================  ================================================================
 
 A CONTROL packet with bit 0 set clears every cause. The TAP instruction STATUS reads the causes
-and clears, on Update-DR, those that it captured, so a cause set between Capture-DR and
-Update-DR is kept.
+and clears them on Update-DR, as given under `Test access port`_.
 
 Test access port
 ----------------
@@ -285,8 +291,10 @@ the part number differs.
 
 STATUS captures the fault status of the core. Each bit is synchronised into ``tck`` on its
 own, so a cause that is set less than three ``tck`` cycles before Capture-DR may be missed
-by that read. It is then seen by the next one. Update-DR clears exactly the cause bits that
-were 1 in the preceding Capture-DR. A cause set after that capture stays set.
+by that read. It is then seen by the next one. Likewise a cause cleared by an Update-DR can still
+read 1 in a read whose Capture-DR comes less than three ``tck`` cycles plus six ``clk`` cycles
+after it. Update-DR clears every cause that read 1 at Capture-DR, also one raised again since. A
+cause that read 0 and was set after Capture-DR stays set.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +313,7 @@ were 1 in the preceding Capture-DR. A cause set after that capture stays set.
    * - 11
      - window active
    * - 12
-     - post-reset clear done
+     - memory clear done (after ``rst_n`` and after MBIST)
    * - 15:13
      - 0
    * - 26:16
@@ -409,7 +417,9 @@ Each reset alone does the following.
    release the chip writes zeros into the delay lines and phase histories, which takes 512
    ``clk`` cycles, and then starts taking packets. A packet that was running when ``rst_n``
    released is discarded: the sample bus ignores beats until it has seen ``sb_valid`` low, so
-   the first packet taken is the next one. Packets that arrive during the clear wait in the
+   the first packet taken is the next one. The host keeps ``sb_valid`` low on the first four
+   rising edges of ``sb_clk`` after the release of ``rst_n``. A packet that starts earlier may be
+   ignored without a fault cause. Packets that arrive during the clear wait in the
    sample FIFO.
 
 ``trst_n``, or five ``tck`` cycles with ``tms`` high
@@ -431,12 +441,15 @@ replica packet and compression                         the packet is dropped whi
 configuration packet and a ping in flight              the packet changes only the shadow set
 two triggers close together                            the second is ignored unless the first
                                                        ping's window has ended and a bank is free
-trigger and a sample packet in the same cycle          the sample is the last one before time zero
+trigger and the end of a sample packet close together  a packet that ends less than eight ``clk``
+                                                       cycles before the trigger's rising edge is
+                                                       sample 0 or the last one before time zero
 MBIST_RUN during traffic                               samples and triggers are dropped, ``sd_valid``
                                                        goes low, the memories are overwritten;
                                                        ``rst_n`` and a replica are needed afterwards
 CONTROL fault clear and a new fault in one cycle       the new fault is kept
-STATUS Update-DR and a new fault in one cycle          the new fault is kept
+STATUS Update-DR and a new fault in one cycle          the new fault is kept unless its cause
+                                                       read 1 at Capture-DR
 =====================================================  ============================================
 
 Parts

@@ -35,7 +35,8 @@ Angle solver
 Angles are 20-bit two's complement fractions of a turn (LSB 2\ :sup:`-20` turn) and wrap. One
 CORDIC engine of 26-bit x and y and 18 iterations serves all vectoring and rotation. Its
 arctangent table holds round(atan(2\ :sup:`-i`) / 2 pi x 2\ :sup:`20`) for i = 0 to 17, each
-iteration shifts arithmetically (floor). Vectoring first turns the vector by half a turn when
+iteration shifts arithmetically (floor). An iteration turns as for a positive value when y
+(vectoring) or z (rotation) is 0. Vectoring first turns the vector by half a turn when
 x < 0, and rotation does so when the angle lies outside [-1/4, 1/4) turn.
 
 Phases
@@ -119,7 +120,9 @@ The history-valid flag of a side follows these rules.
    * - reset, ``bist_hold``
      - cleared
    * - control packet bit 1 (``hist_invalidate``)
-     - cleared, and not set at the end of the ping in progress
+     - cleared at once, so the back end resolves its next cells without history on each side;
+       not set at the end of the ping that the back end is resolving. A ping whose window is
+       still open sets it at its end as usual.
    * - start of a ping whose start, length, K, lambda, short1, short2, long or tilt differ from the
        previous ping's
      - cleared
@@ -178,7 +181,7 @@ at 255.
    * - 2, 3
      - window start
    * - 4, 5
-     - window length
+     - window length, as configured, also for a ping cut by an echo overrun
 
 .. list-table:: Sounding record
    :header-rows: 1

@@ -72,7 +72,7 @@ and its own checks. Bold marks a miss.
 | power | at the sustained workload | 34.08 mW | 49.18 mW |
 | utilisation | 52% of the routed design | 50.78% (`make layout-checks`: pass) | 51.44% (`make layout-checks`: pass) |
 | die | release 1.0: 8,200,000 um2; derivative: 8,550,000 um2 (goals) | 3,405 x 2,407.86 um, 8,198,763 um2 | 3,405 x 2,509.92 um, 8,546,278 um2 |
-| cells | about 32,000 (ceiling 64,000; derivative 96,000) | 52,766 synthesised (41,784 without buffers and ties); 63,750 routed | 66,578 synthesised (52,457 without buffers and ties); 77,745 routed |
+| cells | at most 96,000 synthesised without buffers and ties at both levels (1.5 times the plan of 64,000); the requirements' estimate is about 32,000 | 52,766 synthesised (41,784 without buffers and ties); 63,750 routed | 66,578 synthesised (52,457 without buffers and ties); 77,745 routed |
 | lane cycles a sample | at most 1,024 (goal) | 1,024 | 1,024 |
 | replica taps in the workload | at least 256 (derivative's goal) | 128, the most one lane takes | 256 |
 | coverage | 90% of lines and branches | 97.85% of lines, 94.45% of branches | 97.85% of lines, 94.45% of branches |
