@@ -1,7 +1,7 @@
 // Clock and reset generation.
-// Each domain releases rst_n through its own two-flop synchroniser. In test mode
-// the sb_clk and sd_clk_div domains run on clk and every domain reset comes
-// from the rst_n pad through a delay line, not a synchroniser, so that scan
+// rst_n passes a delay line, and each domain releases it through its own two-flop
+// synchroniser. In test mode the sb_clk and sd_clk_div domains run on clk and
+// every domain reset comes from the delay line, not a synchroniser, so that scan
 // shift through a synchroniser cannot reset the chains.
 module clk_rst (
   input  logic clk,
@@ -20,26 +20,27 @@ module clk_rst (
   logic       sb_sync_n;
   logic       sd_sync_n;
   logic [1:0] divider;
-  logic       rst_test_n;
+  logic       rst_delay_n;
 
-  // The test-mode reset passes a delay line, which holds its removal at the flops behind the
-  // test clock multiplexers against an rst_n that changes at the clk pin's edge.
+  // rst_n passes a delay line before the synchronisers and the test-mode bypass, which holds
+  // the removal of the test-mode reset at every flop against an rst_n that changes at the clk
+  // pin's edge. In function it only delays the asynchronous assertion.
   delay_line #(
     .STAGES (6)
   ) u_rst_test_delay (
     .a (rst_n),
-    .y (rst_test_n)
+    .y (rst_delay_n)
   );
 
   // clk domain
   sync_2ff u_clk_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (rst_delay_n),
     .d     (1'b1),
     .q     (clk_sync_n)
   );
 
-  assign rst_clk_n = test_mode ? rst_test_n : clk_sync_n;
+  assign rst_clk_n = test_mode ? rst_delay_n : clk_sync_n;
 
   // sounding clock, clk / 4 with 50% duty
   always_ff @(posedge clk or negedge rst_clk_n) begin
@@ -70,20 +71,20 @@ module clk_rst (
   // sb_clk and sd_clk_div domains
   sync_2ff u_sb_sync (
     .clk   (sb_clk_core),
-    .rst_n (rst_n),
+    .rst_n (rst_delay_n),
     .d     (1'b1),
     .q     (sb_sync_n)
   );
 
-  assign rst_sb_n = test_mode ? rst_test_n : sb_sync_n;
+  assign rst_sb_n = test_mode ? rst_delay_n : sb_sync_n;
 
   sync_2ff u_sd_sync (
     .clk   (sd_clk_div),
-    .rst_n (rst_n),
+    .rst_n (rst_delay_n),
     .d     (1'b1),
     .q     (sd_sync_n)
   );
 
-  assign rst_sd_n = test_mode ? rst_test_n : sd_sync_n;
+  assign rst_sd_n = test_mode ? rst_delay_n : sd_sync_n;
 
 endmodule

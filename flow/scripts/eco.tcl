@@ -171,10 +171,11 @@ if {$pass eq "setup"} {
     puts [format "eco: setup WNS %.3f ns after repair_design" [expr {[sta::worst_slack_cmd max] * 1e9}]]
 
 
-    # judged only once extracted
+    # judged only once extracted; without buffer removal, whose slew estimate crashed on a
+    # routed net with a missing route segment (signal 11 in UnbufferMove, derivative, this flow)
     estimate_parasitics -global_routing
     if {$repair_setup} {
-      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
     }
     puts [format "eco: setup WNS %.3f ns after repair_timing, estimated" [expr {[sta::worst_slack_cmd max] * 1e9}]]
     detailed_placement

@@ -17,9 +17,11 @@ link_design $::env(SYNTH_TOP)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The RTL's delay lines (rtl/cells/delay_line.sv) stay through buffer removal. They are free
-# again after it, since the resizer cannot buffer a net with a dont_touch load; no later repair
-# removes a buffer off a failing path, and the final stage counts them again.
+# The RTL's delay lines (rtl/cells/delay_line.sv) stay, and stay as they are, through buffer
+# removal and every repair: their cells are dont_touch, and so is each net that a delay cell
+# loads, since the resizer cannot buffer a net with a dont_touch load (RSZ-3006). Free, the
+# timing-driven placement removed one line and resized a cell of the other. The nets that the
+# lines drive stay free for buffering, and the final stage counts the cells again.
 proc delay_line_cells {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -43,10 +45,12 @@ remove_buffers
 if {[llength [delay_line_cells]] != [llength $delay_cells]} {
   error "floorplan: buffer removal took delay-line cells"
 }
+set delay_nets 0
 foreach inst $delay_cells {
-  $inst setDoNotTouch 0
+  [[$inst findITerm A] getNet] setDoNotTouch 1
+  incr delay_nets
 }
-puts "floorplan: [llength $delay_cells] delay-line cells kept"
+puts "floorplan: [llength $delay_cells] delay-line cells and the $delay_nets nets that they load held"
 
 # instances by query
 proc find_instance {name} {
