@@ -1,8 +1,8 @@
 // Clock and reset generation.
-// rst_n passes a delay line, and each domain releases it through its own two-flop
-// synchroniser. In test mode the sb_clk and sd_clk_div domains run on clk and
-// every domain reset comes from the delay line, not a synchroniser, so that scan
-// shift through a synchroniser cannot reset the chains.
+// Each domain releases rst_n through its own two-flop synchroniser. In test mode
+// the sb_clk and sd_clk_div domains run on clk and every domain reset comes from
+// the rst_n pad through a delay line, not a synchroniser, so that scan shift
+// through a synchroniser cannot reset the chains.
 module clk_rst (
   input  logic clk,
   input  logic sb_clk,
@@ -21,10 +21,11 @@ module clk_rst (
   logic       sd_sync_n;
   logic [1:0] divider;
   logic       rst_delay_n;
+  logic       rst_sync_n;
 
-  // rst_n passes a delay line before the synchronisers and the test-mode bypass, which holds
+  // In test mode rst_n passes a delay line before the synchronisers and the bypass, which holds
   // the removal of the test-mode reset at every flop against an rst_n that changes at the clk
-  // pin's edge. In function it only delays the asynchronous assertion.
+  // pin's edge. In function the synchronisers take rst_n straight from the pad.
   delay_line #(
     .STAGES (6)
   ) u_rst_test_delay (
@@ -32,10 +33,12 @@ module clk_rst (
     .y (rst_delay_n)
   );
 
+  assign rst_sync_n = test_mode ? rst_delay_n : rst_n;
+
   // clk domain
   sync_2ff u_clk_sync (
     .clk   (clk),
-    .rst_n (rst_delay_n),
+    .rst_n (rst_sync_n),
     .d     (1'b1),
     .q     (clk_sync_n)
   );
@@ -71,7 +74,7 @@ module clk_rst (
   // sb_clk and sd_clk_div domains
   sync_2ff u_sb_sync (
     .clk   (sb_clk_core),
-    .rst_n (rst_delay_n),
+    .rst_n (rst_sync_n),
     .d     (1'b1),
     .q     (sb_sync_n)
   );
@@ -80,7 +83,7 @@ module clk_rst (
 
   sync_2ff u_sd_sync (
     .clk   (sd_clk_div),
-    .rst_n (rst_delay_n),
+    .rst_n (rst_sync_n),
     .d     (1'b1),
     .q     (sd_sync_n)
   );
