@@ -1,10 +1,14 @@
 # Asynchronous inputs and clock-domain crossings
 
 # rst_n is released through a two-flop synchroniser in each domain. The bound keeps the
-# release at every first stage within one clk period, and its hold means nothing. Mode capture
-# (sdc_test_reset) times rst_n as the test-mode reset instead, recovery and removal.
+# release at both stages of every synchroniser within one clk period, and its hold means
+# nothing. It names those stages, since the test-mode delay line also starts at rst_n and
+# ends at the reset multiplexers, whose test input these modes hold off. The boundary-scan
+# cell of rst_n keeps the bound between clk and tck below. Mode capture (sdc_test_reset)
+# times rst_n as the test-mode reset instead, recovery and removal.
 if {!([info exists sdc_test_reset] && $sdc_test_reset)} {
-  set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] \
+    -to [get_pins {*u_clk_rst.u_*_sync.u_stage*/RESET_B}] $clk_period
   set_false_path -hold -from [get_ports rst_n]
 }
 

@@ -74,7 +74,7 @@ proc eco_reroute {name {drc_report ""}} {
   detailed_route {*}$route_args
   set round 0
   while {[check_antennas] > 0 && $round < $::env(DRT_ANTENNA_ROUNDS)} {
-    repair_antennas sg13g2_antennanp
+    repair_antennas_held sg13g2_antennanp
     detailed_route {*}$route_args
     incr round
   }

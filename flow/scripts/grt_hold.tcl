@@ -25,7 +25,7 @@ estimate_parasitics -global_routing
 report_stage grt_held
 
 # antennas
-repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) \
+repair_antennas_held sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) \
   -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas -report_file $reports/grt_antennas.rpt

@@ -17,7 +17,7 @@ detailed_route {*}$route_args
 # Antennas again on the final wires: each round adds diodes and routes them.
 set round 0
 while {[check_antennas] > 0 && $round < $::env(DRT_ANTENNA_ROUNDS)} {
-  repair_antennas sg13g2_antennanp
+  repair_antennas_held sg13g2_antennanp
   detailed_route {*}$route_args
   incr round
 }

@@ -67,3 +67,22 @@ proc report_stage {stage {extra {}}} {
   puts $handle "{\"stage\": \"$stage\", [join $figures {, }],\n \"group_wns_ns\": {[join $groups {, }]}}"
   close $handle
 }
+
+# Antenna repair with the held nets of the delay lines freed for it: repair_antennas cannot
+# join a diode to a dont_touch net (ODB-0373). The nets are held again afterwards.
+proc repair_antennas_held {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {*_delay.g_stage*.u_cell} [$inst getName]]} continue
+    set net [[$inst findITerm A] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  set result [repair_antennas {*}$args]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  return $result
+}
