@@ -29,11 +29,15 @@ for {set round 1} {$round <= $::env(FIX_LAST_ROUNDS)} {incr round} {
   eco_snapshot
   unset_dont_use [get_lib_cells */$::env(FIX_HOLD_CELL)]
   foreach name $pins {
+    # at the flop, or at a macro pin, where legalisation moves it beside the macro
     set db_pin [sta::sta_to_db_pin [get_pins $name]]
     if {[[[$db_pin getInst] getMaster] isBlock]} {
-      error "eco_test: hold endpoint $name is a macro pin"
+      set box [$db_pin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [[$db_pin getInst] getLocation] x y
     }
-    lassign [[$db_pin getInst] getLocation] x y
     insert_buffer -buffer_cell $::env(FIX_HOLD_CELL) -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
       -load_pins [get_pins $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_test_hold_$index -net_name eco_test_hold_${index}_net
