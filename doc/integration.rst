@@ -326,11 +326,12 @@ MBIST_STATUS reads the result. A tester does the following.
 #. Assert ``rst_n`` and send a replica before functional use, because the march overwrites every
    macro.
 
-The length of the march was measured at the pins of the r13 netlist, at 115.2 MHz and a 10 MHz
-``tck``, by repeating the run with shorter and shorter waits (``make netlist-sims`` measures it
-again on each netlist; r22 gives the same count). With 3,784 ``tck`` cycles from the
-Update-IR of MBIST_RUN to the Update-IR of MBIST_STATUS, the read shows all done and all pass,
-and with one cycle fewer it shows the run aborted. That is 378.4 us, or 43,594 ``clk`` cycles, of
+The length of the march was measured at the pins of the routed netlist, at 115.2 MHz and a
+10 MHz ``tck``, by repeating the run with shorter and shorter waits (``make netlist-sims``
+measures it again on each netlist). On run r26's routed netlist before its ECO, with the run
+request on the falling edge of ``tck``, the count is that of r13 and r22. With 3,784 ``tck``
+cycles from the Update-IR of MBIST_RUN to the Update-IR of MBIST_STATUS, the read shows all done
+and all pass, and with one cycle fewer it shows the run aborted. That is 378.4 us, or 43,594 ``clk`` cycles, of
 which 43,520 are the march itself. A test program should wait at least 48,000 ``clk`` cycles
 (417 us), which the testbench also allows. At another ``tck`` frequency the wait scales with
 ``clk``, not with ``tck``.

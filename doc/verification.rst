@@ -359,7 +359,8 @@ What is not covered
   pin shows the end of the march and leaving the instruction aborts it. It was measured at the
   pins of the r13 netlist by ``make netlist-sims``, by repeating the run with shorter waits:
   3,784 ``tck`` cycles at 10 MHz, or 43,594 ``clk`` cycles (run record "Netlist runs of memory BIST
-  and the TAP on r13").
+  and the TAP on r13"), and again on run r26's routed netlist before its ECO, with the run request
+  on the falling edge of ``tck`` (run record "r26 and d08").
 - After an aborted march the bench checks ``all done`` and that the last macro, which the early
   abort never reaches, does not read done. The other per-macro fields are not checked.
 - Soundings are bin means after a median filter, so an error in one cell that moves no bin's mean

@@ -23,36 +23,38 @@ Drawn by `flow/scripts/image.py` from the final DEF.*
 
 ## State
 
+The RTL of both parts was repaired at commit 4546862 (design faults in the MBIST start with `tck`
+stopped, the boundary-scan reset by TMS and `A_BIST_EN` at `rst_n`, each with a bench run that
+fails before the mend; the scan enable and the test-mode reset are now timed in mode capture; CI
+runs coverage). The flow needed six more commits to lay the repaired design out (the delay lines
+of the test controls, `rst_n`'s release bound, the ECO test pass's last fixes, the supply pins of
+the delay cells); `runs/r26_d08_repairs.rst` gives them with what stopped each attempt.
+
+**The repaired design is not signed off yet.** Runs r26 (`spirula`) and d08 (`spirula_two_lane`)
+lay both parts out from an empty build folder with the flow of commit 349092f; the state of each
+when this was written is in `runs/r26_d08_repairs.rst`. No whole sign-off run and no layout check has
+been made on the repaired design; of the netlist runs, only the MBIST length was measured, on
+r26's routed netlist before its ECO (3,784 `tck` cycles, as on r22).
+
 **Release 1.0 (`spirula`)** is commit 306f24a, signed off in run r22 (`make signoff` on a clean
 checkout: `SIGNOFF PASS spirula: 29 passed`, and `SIGNOFF PASS spirula: 30 passed` with
-`--release`). Run r25 took r24's routed database (built from an empty build folder at commit
-e59d3c3) through the changed ECO of commit f5f1c77, which buffers SRAM outputs near their
-capacitance limit and judges hold again after each reroute, and through a whole sign-off run,
-`SIGNOFF PASS spirula: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with its
-`record` check 19 of 19 against r22's figures. Setup is +0.012 ns at slow as in r22, and hold at
-fast rises from +0.003 to +0.022 ns. Its own checks pass (`runs/d07_review_closure.rst`).
+`--release`), on the RTL before the repairs. It carries the three design faults above.
 
-**Derivative (`spirula_two_lane`)**: run d07 took d06's routed database through the same ECO and
-a whole sign-off run, `SIGNOFF FAIL spirula_two_lane (not signed off): 28 passed; failed: rtl`. Every other check
-passes, with setup +0.025 ns at slow and hold +0.021 ns at fast. The RTL comparison fails
-inside the whole run with the same counts as in d06, while `signoff run --only rtl` on the same
-database passes every item, so it is listed in `signoff/pending` as a `tool:` row, and the
-derivative is not signed off. d07 closes d06's capacitance miss at one SRAM output
-(`runs/d07_review_closure.rst`).
+**Derivative (`spirula_two_lane`)**: on the RTL before the repairs, run d07 ended
+`SIGNOFF FAIL spirula_two_lane (not signed off): 28 passed; failed: rtl`, the RTL comparison
+failing inside the whole run and passing alone on the same database (a `tool:` row in
+`signoff/pending`).
 
-**Release 1.1**, both parts signed off in one `make signoff` from a clean checkout followed by
-`signoff run --release` on each, has not been made yet. d07 and r25 reuse the routed databases of
-d06 and r24 and rerun the ECO, GDS, hand-off views and sign-off; the flow before the ECO's hold
-pass, which rebuilt both parts from an empty build folder at e59d3c3, has not changed since.
-
-Earlier states of both parts, with the figures of runs r22 to d06, are kept in
-`runs/history.rst`; each run that decided something has a record in `runs/`.
+The table below gives the figures of runs r25 and d07, on the RTL before the repairs. Earlier
+states of both parts, with the figures of runs r22 to d06, are kept in `runs/history.rst`; each
+run that decided something has a record in `runs/`.
 
 ## Targets and results
 
-Figures of runs r25 and d07: the ECO of commit f5f1c77 on the routed databases of r24 and d06
-(built from an empty build folder at e59d3c3), each part's whole sign-off run (`report.json`)
-and its own checks. Bold marks a miss.
+Figures of runs r25 and d07, on the RTL before the repairs: the ECO of commit f5f1c77 on the
+routed databases of r24 and d06 (built from an empty build folder at e59d3c3), each part's whole
+sign-off run (`report.json`) and its own checks. Bold marks a miss. The coverage row is of the
+repaired RTL (commit a2678c6, `make test`).
 
 | target | requirement | release 1.0 (r25) | derivative (d07) |
 |---|---|---|---|
@@ -75,8 +77,8 @@ and its own checks. Bold marks a miss.
 | cells | at most 96,000 synthesised without buffers and ties at both levels (1.5 times the plan of 64,000); the requirements' estimate is about 32,000 | 52,766 synthesised (41,784 without buffers and ties); 63,750 routed | 66,578 synthesised (52,457 without buffers and ties); 77,745 routed |
 | lane cycles a sample | at most 1,024 (goal) | 1,024 | 1,024 |
 | replica taps in the workload | at least 256 (derivative's goal) | 128, the most one lane takes | 256 |
-| coverage | 90% of lines and branches | 97.85% of lines, 94.45% of branches | 97.85% of lines, 94.45% of branches |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control | 29 of 30, 20 of 20 in control; the survivor is equivalent at two lanes (`pc_sched.sv:187`) |
+| coverage | 90% of lines and branches | 97.86% of lines, 94.48% of branches | 97.86% of lines, 94.48% of branches |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 in control (also on the repaired RTL, CI of f9f9b58) | 29 of 30, 20 of 20 in control, also on the repaired RTL; the survivor is equivalent at two lanes (`pc_sched.sv:187`) |
 | scan | eight chains from `sb_data` to `sd_data`, BSR in Shift-DR | 8 chains of 1,058 to 1,059 flops (8,468 flops); `make scan-shift` passes | 8 chains of 1,149 to 1,150 flops (9,194 flops); `make scan-shift` passes |
 | reset | no control output unknown after reset | 0 unknown of 2,396 samples | 0 unknown of 2,396 samples |
 | MBIST and TAP on the netlist | every macro passing at 115.2 MHz, planted fault read back | pass: 20 runs with zero delay and slow and fast SDF, 7 of them spoiled and failing | pass: 20 runs with zero delay and slow and fast SDF, 7 of them spoiled and failing |
@@ -93,8 +95,8 @@ release 1.0's are in `flow/spirula_two_lane.settings`, and its build goes to
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, on both parts: bench, round-count check, BSDL check, mutants, flow through placement, early checks, floorplan and scan checks (`.ci/run` runs the same steps, with the mutants beside the flows, and then fails if the checkout holds a new file) |
-| `make test` | `signoff run signoff/LEVEL.toml --only lock,design,bench` |
+| `make ci` | the test command, on both parts: bench with coverage, round-count check, BSDL check, mutants, flow through placement, early checks, floorplan and scan checks (`.ci/run` runs the same steps, the two parts side by side and the mutants beside the flows, and then fails if the checkout holds a new file) |
+| `make test` | `signoff run signoff/LEVEL.toml --only lock,design,bench,coverage` |
 | `make signoff` | both parts side by side: every stage to the GDS and hand-off views, the whole sign-off run (`SIGNOFF_ARGS`, default `-j 6` a part; add `--record` to write `runs/signoff.csv`), then the project's own checks, the BSDL check and the netlist runs |
 | `make -C flow all handoff` | the flow alone, from synthesis to the GDS, the layout pictures and the hand-off views in `build/flow/handoff/` (GDS, LEF, two netlists, the SDC of each mode, SPEF and Liberty at each corner) |
 | `make place`, `make early`, `make checks` | synthesis through placement; `signoff run --early` on the placed database; the floorplan and scan check with spoiled copies that must fail |
@@ -124,9 +126,18 @@ release 1.0's are in `flow/spirula_two_lane.settings`, and its build goes to
 
 Both parts:
 
-- Release 1.1 is not made: it needs one `make signoff SIGNOFF_ARGS="--record ..."` from a clean
-  checkout with an empty build folder (four to five hours of flow for both parts side by side,
-  then the sign-off runs and own checks), followed by `signoff run signoff/LEVEL.toml --release` on each.
+- The repaired design (from commit 4546862) is not signed off: runs r26 and d08 had not finished
+  their layout when this was written, and no whole sign-off run, scan shift, four-state reset or
+  layout check has been made on it; of the netlist runs only the MBIST length. Release 1.1 (one
+  `make signoff` from a clean checkout, then `signoff run --release` on each part) is not made.
+- Since commit f9f9b58 the power-grid stage joins the delay cells' supply pins, which r26 and d08
+  (flow of 349092f) join only at the ECO's end; the two differ in no other step.
+- In mode capture the delay lines do not cover every flop: at the ECO test pass of r26 the scan
+  links into the sample FIFO read down to -1.23 ns of hold at slow, and the pass mends them with
+  delay cells at the links (290 endpoints), as in shift before.
+- Mode capture bounds `sb_valid`'s path to the boundary-scan register's capture select by the
+  `clk`-to-`tck` crossing bound and does not check its hold against `tck`
+  (`doc/integration.rst`, Scan chains).
 - Most hold cells sit on scan links between neighbours whose clocks arrive apart (937 of the
   derivative's 2,166 in d06). The chains are stitched before the clock tree and are not reordered
   after it.
@@ -144,7 +155,7 @@ Release 1.0 (`spirula`):
   has one lane, the count nearest 32,000 cells, and its workload runs the full 128-tap replica
   (row `workload_256_taps` of `signoff/pending`, the project's own key). The derivative runs it.
 - The kit's extra DRC rules, which the whole run leaves out above 10,000 cells as a release does,
-  were run apart on r22's GDS and found no counted marker. They have not been run on r25's GDS.
+  were run apart on r22's GDS and found no counted marker. They have not been run on a later GDS.
 
 Derivative (`spirula_two_lane`):
 
@@ -153,8 +164,8 @@ Derivative (`spirula_two_lane`):
   alone on the same databases (`signoff run --only rtl`, four runs). It stands in
   `signoff/pending` as a `tool:` row; no own check of the RTL against the routed netlist stands in
   for it yet, so the derivative is not signed off.
-- The kit's extra DRC rules (`make extra-drc`) were started on d07's GDS and had not finished
-  when this state was written; they have not yet been run to a result on the derivative.
+- The kit's extra DRC rules (`make extra-drc`) have not yet been run to a result on the
+  derivative.
 - The clock-tree balancing adds 974 buffers and about 0.4 ns of insertion delay against release
   1.0's tree; a lower balancing percentile has not been tried.
 - One mutant survives (`pc_sched.sv:187`, bit 3 of `result_round` held at 0). It is equivalent at
