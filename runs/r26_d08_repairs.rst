@@ -111,3 +111,18 @@ coverage on both levels (97.855% of lines, 94.48% of branches), mutants 30 of 30
 (``spirula``), 29 of 30 and 20 of 20 (``spirula_two_lane``, the equivalent ``pc_sched.sv:187``),
 the early checks, the floorplan and scan checks. On 349092f it had failed on the placed design's
 24 open supply pins of the delay cells, mended in f9f9b58.
+
+Own checks run so far on the repaired design (working tree of f9f9b58, each with its spoiled
+inputs failing as they must):
+
+- Scan shift through every chain and the boundary-scan register on each part's stitched netlist
+  (``tests/scan/scan_shift.py``): pass; chains of 1,058 to 1,059 flops (``spirula``) and 1,149 to
+  1,150 (``spirula_two_lane``), 0 mismatches.
+- Four-state reset (``make reset-x``): pass on both, 0 unknown of 2,396 samples (the spoiled copy:
+  102 unknown).
+
+State when this record was written (02:11 UTC): both parts in the ECO test pass. In r26 the
+pass's first round of last fixes put delay cells at the 26 endpoints below the margin and routed
+183 nets again with 0 violations; its second round found 3 endpoints at -0.000 to +0.019 ns. The
+ECO hold pass, GDS, hand-off views, whole sign-off runs, netlist runs and layout checks of both
+parts had not run.
