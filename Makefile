@@ -15,7 +15,7 @@ LEVEL_BUILD := build/$(LEVEL)
 endif
 export LEVEL
 
-.PHONY: all cases test mutants flow place image early checks scan-shift reset-x bsdl netlist-sims layout-checks rounds extra-drc signoff signoff-level ci clean
+.PHONY: all cases test mutants flow place image early checks scan-shift reset-x bsdl netlist-sims rtl-compare layout-checks rounds extra-drc signoff signoff-level ci clean
 
 all: place
 
@@ -86,6 +86,14 @@ NETSIM_OUT ?= $(LEVEL_BUILD)/netsim
 netlist-sims:
 	$(PYTHON) tests/netlist/netlist_sim.py $(NETLIST) --design $(LEVEL_DESIGN) --settings $(LEVEL_SETTINGS) \
 	  --out $(NETSIM_OUT)
+
+# the bench's runs on the RTL and on a netlist at zero delay, with every output pin traced at each clk
+# and tck edge and the two traces compared, then a netlist with one gate inverted that must fail
+RTL_COMPARE_OUT ?= $(LEVEL_BUILD)/rtl_compare
+RTL_COMPARE = $(PYTHON) tests/rtl_compare/rtl_compare.py $(NETLIST) --design $(LEVEL_DESIGN) --out $(RTL_COMPARE_OUT)
+rtl-compare:
+	$(RTL_COMPARE)
+	@if $(RTL_COMPARE) --spoil; then echo "rtl compare passed a spoiled netlist"; exit 1; fi
 
 # utilisation and current density of the routed chip, from the whole sign-off run's reports,
 # then spoiled inputs that must fail; and the IR map of both rails from the same run
