@@ -224,7 +224,8 @@ Sounding transmitter
 Bytes queue in a 16-byte FIFO in the ``clk`` domain, and the back end waits while it is full, so
 no byte is ever lost. The output register is clocked on the falling edge of ``sd_clk_div``, and
 ``sd_clk`` is ``sd_clk_div`` itself, so ``sd_data`` and ``sd_valid`` change on the falling edge of
-``sd_clk`` and the receiver samples on the rising edge.
+``sd_clk`` and the receiver samples on the rising edge. In test mode a clock multiplexer gives the
+output register the rising edge of ``clk`` instead, like every other scan flop.
 
 The output side toggles a flop on every falling edge. The ``clk`` side samples it, and two ``clk``
 cycles after each falling edge it loads the next byte (or an idle slot) into a hold register that

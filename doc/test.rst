@@ -116,9 +116,13 @@ tie cell (``rtl/cells/scan_tail.sv``), so that synthesis keeps the test multiple
   with their scan inputs tied low.
 * Each synchroniser's first stage sits directly before its own second stage, so no chain ends on
   a first stage.
-* A lockup latch (``sg13g2_dllrq_1``) follows each point where a chain passes from a falling-edge
-  flop, or from the flops behind one test clock multiplexer to those behind another; the falling
-  edge flops of the sounding transmitter sit together inside one chain.
+* Every chain flop takes the rising edge of ``clk`` in test mode. The sounding transmitter's output
+  register, which launches on the falling edge of ``sd_clk_div`` in function, has a test clock
+  multiplexer of its own that gives it ``clk`` itself. A falling-edge flop could not be timed in
+  mode capture, because the scan enable and the test-mode reset may change up to 20 ns after the
+  rising edge, which at 25 MHz is the falling edge.
+* A lockup latch (``sg13g2_dllrq_1``) follows each point where a chain passes from the flops behind
+  one test clock multiplexer to those behind another.
 
 The stitched chains go through the clock tree and routing unchanged. The TDO flops become plain
 flops there (``sg13g2_dfrbpq_2``), since they shift no scan data.

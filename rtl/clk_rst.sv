@@ -10,6 +10,7 @@ module clk_rst (
   input  logic test_mode,
   output logic sb_clk_core,
   output logic sd_clk_div,
+  output logic sd_clk_launch,
   output logic sd_clk_phase,
   output logic rst_clk_n,
   output logic rst_sb_n,
@@ -22,6 +23,7 @@ module clk_rst (
   logic [1:0] divider;
   logic       rst_delay_n;
   logic       rst_sync_n;
+  logic       sd_clk_div_n;
 
   // In test mode rst_n passes a delay line before the synchronisers and the bypass, which holds
   // the removal of the test-mode reset at every flop against an rst_n that changes at the clk
@@ -61,6 +63,19 @@ module clk_rst (
     .clk1    (clk),
     .select  (test_mode),
     .clk_out (sd_clk_div)
+  );
+
+  // The sounding output register launches on the falling edge of sd_clk_div in function. In test
+  // mode it takes the rising edge of clk like every other scan flop, because a scan enable or reset
+  // that may change up to half the shift period after the rising edge cannot reach a falling-edge
+  // flop before its edge.
+  assign sd_clk_div_n = ~sd_clk_div;
+
+  clock_mux u_sd_launch_mux (
+    .clk0    (sd_clk_div_n),
+    .clk1    (clk),
+    .select  (test_mode),
+    .clk_out (sd_clk_launch)
   );
 
   // sample bus clock

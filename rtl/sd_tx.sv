@@ -1,4 +1,5 @@
-// Sounding transmitter: byte FIFO in clk, output register on the falling edge of sd_clk_div.
+// Sounding transmitter: byte FIFO in clk, output register on the falling edge of sd_clk_div
+// (the rising edge of sd_clk_launch, which is clk itself in test mode).
 // The output side toggles a tick flop on every falling edge; clk samples it and loads the hold
 // register two clk cycles after each falling edge, so the hold register is stable for the two cycles
 // before and after the next falling edge. Because sd_clk_div is clk divided by four, both crossings
@@ -7,7 +8,7 @@ module sd_tx (
   input  logic       clk,
   input  logic       rst_clk_n,
   input  logic       bist_hold,
-  input  logic       sd_clk_div,
+  input  logic       sd_clk_launch,
   input  logic       rst_sd_n,
 
   input  logic       byte_valid,
@@ -107,7 +108,7 @@ module sd_tx (
   end
 
   // output register, launched on the falling edge so that sd_data changes on the falling edge of sd_clk
-  always_ff @(negedge sd_clk_div or negedge rst_sd_n) begin
+  always_ff @(posedge sd_clk_launch or negedge rst_sd_n) begin
     if (!rst_sd_n) begin
       tick <= 1'b0;
       sd_valid_o <= 1'b0;

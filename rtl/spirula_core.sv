@@ -30,6 +30,7 @@ module spirula_core #(
   // ---------------------------------------------------------------- clocks and resets
   logic               sb_clk_core;
   logic               sd_clk_div;
+  logic               sd_clk_launch;
   logic               sd_clk_phase;
   logic               rst_clk_n;
   logic               rst_sb_n;
@@ -44,7 +45,8 @@ module spirula_core #(
     .rst_n        (rst_n_i),
     .test_mode    (test_mode),
     .sb_clk_core  (sb_clk_core),   // sb_rx write side
-    .sd_clk_div   (sd_clk_div),    // sd_tx output side (falling edge)
+    .sd_clk_div   (sd_clk_div),    // rst_sd_n synchroniser, forwarded clock
+    .sd_clk_launch (sd_clk_launch), // sd_tx output register
     .sd_clk_phase (sd_clk_phase),  // divider state, observed by the BSR
     .rst_clk_n    (rst_clk_n),
     .rst_sb_n     (rst_sb_n),
@@ -1264,7 +1266,7 @@ module spirula_core #(
     .clk         (clk_i),
     .rst_clk_n   (rst_clk_n),
     .bist_hold   (bist_hold),
-    .sd_clk_div  (sd_clk_div),
+    .sd_clk_launch (sd_clk_launch),
     .rst_sd_n    (rst_sd_n),
     .byte_valid  (backend_byte_valid),
     .byte_data   (backend_byte_data),
