@@ -95,6 +95,18 @@ modes = ["shift", "capture"]
 reason = "in SCAN_MODE the boundary-scan input cells hold the values that they apply to the core while the chains shift, and the core takes them only in a scan capture"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in test mode every domain reset is rst_n through the delay line, past the synchronisers, and mode capture times it against clk for recovery and removal like the scan inputs"
+
+[[crossing]]
+scheme = "other"
+from = ["sb_valid"]
+modes = ["capture"]
+reason = "in SCAN_MODE sb_valid is the scan enable, timed against clk, and also forces on the clock gates of the boundary-scan register on tck; the scan test steps have the tester change it away from the rising edges of tck"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 reason = "asserted asynchronously and released through a two-flop synchroniser in each of the clk, sb_clk and sd_clk_div domains"
@@ -102,7 +114,8 @@ reason = "asserted asynchronously and released through a two-flop synchroniser i
 [[crossing]]
 scheme = "synchroniser"
 from = ["trig_ping", "u_core.trig_ping_cell"]
-reason = "held for at least four clk cycles by the sender and taken through a two-flop synchroniser"
+gated_by = ["sb_valid"]
+reason = "held for at least four clk cycles by the sender and taken through a two-flop synchroniser; in mode capture the scan enable selects the second stage's data or scan input, and the stitch makes both the first stage's output"
 
 [[crossing]]
 scheme = "other"
@@ -117,7 +130,8 @@ reason = "Gray-coded write and read pointers of the sample FIFO, one bit changin
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_sb_rx.overflow_toggle", "u_core.mbist_run", "u_core.mbist_idle", "u_core.u_tap.clear_request", "u_core.u_tap.g_status_sync[*].u_sync.d"]
-reason = "levels and toggles that hold for several periods of the receiving clock: FIFO overflow, MBIST run and idle, the STATUS clear request and the status flags"
+gated_by = ["sb_valid"]
+reason = "levels and toggles that hold for several periods of the receiving clock: FIFO overflow, MBIST run and idle, the STATUS clear request and the status flags; in mode capture the scan enable selects each second stage's data or scan input, both the first stage's output"
 
 [[crossing]]
 scheme = "qualified"
