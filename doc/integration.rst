@@ -269,7 +269,7 @@ Eight internal chains hold every flop that ``clk`` clocks in test mode. Chain i 
 TAP, the boundary-scan register and the TDO flops) are not in the chains.
 
 =====  ============  ============  ===========  ====================
-chain  scan input    scan output   flops (r22)  lockup latches (r13)
+chain  scan input    scan output   flops (r28)  lockup latches (r28)
 =====  ============  ============  ===========  ====================
 0      sb_data[0]    sd_data[0]    1,059        1
 1      sb_data[1]    sd_data[1]    1,058        1
@@ -277,11 +277,11 @@ chain  scan input    scan output   flops (r22)  lockup latches (r13)
 3      sb_data[3]    sd_data[3]    1,058        1
 4      sb_data[4]    sd_data[4]    1,059        1
 5      sb_data[5]    sd_data[5]    1,058        3
-6      sb_data[6]    sd_data[6]    1,059        2
-7      sb_data[7]    sd_data[7]    1,058        1
+6      sb_data[6]    sd_data[6]    1,059        3
+7      sb_data[7]    sd_data[7]    1,058        3
 =====  ============  ============  ===========  ====================
 
-That is 8,468 flops, in r13 and in r22 (``make scan-shift``). The lockup latches are not counted in
+That is 8,468 flops, in r22 and in r28 (``make scan-shift``). The lockup latches are not counted in
 the length, because they add no shift cycle. A scan test runs as follows.
 
 #. Hold ``rst_n`` low and load SCAN_MODE through the TAP. ``test_mode`` changes on the falling
@@ -298,7 +298,8 @@ the length, because they add no shift cycle. A scan test runs as follows.
    inputs, ``sb_valid`` may change from the rising edge of ``clk`` at its pin to 20 ns after it:
    it falls within 20 ns after the last shift edge and rises within 20 ns after the capture edge.
    Mode capture times it so against ``clk``, and ``rst_n`` (the test-mode reset) in the same
-   window. In SCAN_MODE the core takes
+   window. In run r28 the worst setup of ``clk``'s paths in that mode is +9.37 ns and the worst
+   recovery +12.31 ns at the slow corner, and hold is met with +0.021 ns at the fast corner. In SCAN_MODE the core takes
    ``sb_valid``, ``sb_data`` and ``trig_ping`` from the boundary-scan input cells, which are
    loaded through ``tdi``, so these cells are part of each pattern.
 #. To leave, assert ``rst_n``, load BYPASS or reset the TAP, release ``rst_n`` and send a replica.

@@ -410,29 +410,48 @@ in Verilator. The checker fails a run when ``result_round`` passes ROUNDS and re
 count seen. On both levels every run passed: the count reached 8 of 8 at one lane and 4 of 4 at
 two, once for each sample compressed, with bit 3 never set at two lanes. The RTL stays as it is.
 
+On release 1.0's part the draw of run r28 (the RTL of ded8145) left one control mutant, survivor
+108: ``median_bin.sv:250`` with ``result_valid`` held at 1 in the logic of ``across_in``. The
+register then loads ``result_across`` in every idle cycle rather than only in the cycle that takes
+a result. ``across_in`` is read only by the median filter, at ``median_push``, which is set after
+the idle state has been left, and the only way out of the idle state is the cycle that takes a
+result, in which both versions load the same value. So the mutant is equivalent, although the
+sign-off run lists it as survived rather than proved. No test was added for it.
+
 Own checks
 ----------
 
 Sign-off measures most targets itself. These scripts check what it does not, and each is run once
 on a spoiled input that it must reject:
 
-===================================  ==========================================  ==================================
-check                                what it passes                              spoiled input that must fail
-===================================  ==========================================  ==================================
-``tests/scan/scan_shift.py``         0011 shifted through each of the eight      a broken link in one chain, and a
-                                     chains and the boundary-scan register of    chain length that the report
-                                     the stitched netlist comes out whole,       misstates
-                                     after exactly the chain's length
-``tests/reset/reset_x.py``           four-state simulation of the RTL: no        ``sd_valid`` left out of its reset
-                                     control output is unknown after reset
-``tests/layout/utilisation.py``      utilisation of the routed chip, as the      the figure raised to 55%
-                                     sign-off run measures it, at most 52%
-``tests/layout/current_density.py``  every supply wire and via of the sign-off   every current scaled by five
-                                     run's current report at most 56% of the
-                                     technology LEF's DC limit
-``tests/rounds/round_check.py``      every bench run with ``result_round`` of    the workload run with the bound
-                                     ``pc_sched`` at most ROUNDS (8 / LANES)     lowered by one
-===================================  ==========================================  ==================================
+=====================================  ==========================================  ==================================
+check                                  what it passes                              spoiled input that must fail
+=====================================  ==========================================  ==================================
+``tests/scan/scan_shift.py``           0011 shifted through each of the eight      a broken link in one chain, and a
+                                       chains and the boundary-scan register of    chain length that the report
+                                       the stitched netlist comes out whole,       misstates
+                                       after exactly the chain's length
+``tests/reset/reset_x.py``             four-state simulation of the RTL: no        ``sd_valid`` left out of its reset
+                                       control output is unknown after reset
+``tests/layout/utilisation.py``        utilisation of the routed chip, as the      the figure raised to 55%
+                                       sign-off run measures it, at most 52%
+``tests/layout/current_density.py``    every supply wire and via of the sign-off   every current scaled by five
+                                       run's current report at most 56% of the
+                                       technology LEF's DC limit
+``tests/rounds/round_check.py``        every bench run with ``result_round`` of    the workload run with the bound
+                                       ``pc_sched`` at most ROUNDS (8 / LANES)     lowered by one
+``tests/rtl_compare/rtl_compare.py``   every bench run of the level on the RTL     the netlist with one two-input
+                                       and on a netlist at zero delay, with each   gate of the ``sd_valid`` cone
+                                       output pin traced at every ``clk`` and      swapped for its inverse
+                                       ``tck`` edge and the traces equal
+=====================================  ==========================================  ==================================
+
+The trace comparison stands in for the sign-off command's RTL comparison where that cannot serve
+the derivative. It sees only the pins, so a difference inside that no bench run brings out is
+missed, and it runs in Verilator, two-state, from the bench's own resets. Both images take the
+data inputs 1 ps after the pin, because the bench changes ``trig_ping`` right at a ``clk`` edge and
+the two images would otherwise take it on different edges. On a stitched netlist the lines inside
+SCAN_MODE are left out, since the RTL has no chains.
 
 The current-density check takes each wire segment's width from the supply shapes of the routed
 database (wires, via metal and every instance's supply pins), and counts each via row as if one

@@ -116,4 +116,35 @@ The table of the README at commit 40c6a10 (release 1.0 from r22 and r23, the der
     [congestion of the global routes](doc/images/spirula_congestion_r22.png) (`make -C flow
     congestion-map`), [IR map](doc/images/spirula_ir_r22.png) (`tests/layout/ir_map.py`).
 
+Release 1.0 in run r25
+----------------------
 
+The README's figures of release 1.0's part before the repairs: run r25, the ECO of commit f5f1c77
+on r24's routed database (built from an empty build folder at e59d3c3), its whole sign-off run and
+its own checks.
+
+- core clock: pass (99 of 99): setup +0.012 ns at slow (func, mbist, bscan), +0.103 ns (shift, capture)
+- hold: met: +0.022 ns at fast, +0.039 ns at typical, +0.059 ns at slow
+- TDO: met: +0.103 ns at slow
+- clock slew: met: 93 ps at most
+- clock port skew: pass (52 of 52): ``clk`` in func 0.405 ns at slow
+- electrical: pass (46 of 46)
+- RTL against netlist: rtl pass (7 of 7), equiv pass (6 of 6)
+- gate-level runs: pass (16 of 16)
+- routing: pass (6 of 6), antenna pass (1 of 1)
+- DRC: pass (3 of 3)
+- LVS: pass (28 of 28): 226260 instances, 60895 nets and 42 ports
+- static IR drop: 0.120% (1.444 mV)
+- current density: 17.42% (``make layout-checks``)
+- power: 34.08 mW
+- utilisation: 50.78% (``make layout-checks``: pass)
+- die: 3,405 x 2,407.86 um, 8,198,763 um2
+- cells: 52,766 synthesised (41,784 without buffers and ties); 63,750 routed
+- lane cycles a sample: 1,024
+- replica taps in the workload: 128, the most one lane takes
+- coverage: 97.86% of lines, 94.48% of branches
+- mutants: 30 of 30, 20 of 20 in control (also on the repaired RTL, CI of f9f9b58)
+- scan: 8 chains of 1,058 to 1,059 flops (8,468 flops); ``make scan-shift`` passes
+- reset: 0 unknown of 2,396 samples
+- MBIST and TAP on the netlist: pass: 20 runs with zero delay and slow and fast SDF, 7 of them spoiled and failing
+- round count: 8 of 8 rounds at most in every run

@@ -28,3 +28,5 @@ d06-clock-branches,spirula_two_lane,eco,0.022,0.0,0.021,0,0,1281420,77723,51.4,3
 r24-rebuild-e59d3c3,spirula,eco,0.012,0.0,0.003,0,0,1110912,63737,50.8,3405 x 2408,2685 x 1682,1,e59d3c3
 d07-eco-last-rounds,spirula_two_lane,eco,0.025,0.0,0.021,0,0,1281650,77745,51.4,3405 x 2510,2685 x 1784,2,e59d3c3
 r25-eco-last-rounds,spirula,eco,0.012,0.0,0.022,0,0,1111115,63750,50.8,3405 x 2408,2685 x 1682,1,e59d3c3
+r27-clean-9f113bd,spirula,eco,0.103,0.0,0.021,0,0,1110447,63835,50.8,3405 x 2408,2685 x 1682,1,9f113bd
+r28-clean-ded8145,spirula,eco,0.079,0.0,0.021,0,0,1117282,63951,50.9,3405 x 2408,2685 x 1682,1,ded8145
