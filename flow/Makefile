@@ -108,7 +108,8 @@ cts: $(CTS_INPUT)
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS STA_CORNERS GRT_LAYER_ADJUSTMENTS \
 	    GRT_MACRO_BLOCKED_LAYERS GRT_CONGESTION_ITERATIONS \
 	  --inputs $(BUILD)/$(CTS_INPUT).odb $(SDC_INPUTS) $(SCRIPTS)/cts.tcl $(SCRIPTS)/fanout_tree.tcl \
-	    $(SCRIPTS)/clock_branches.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	    $(SCRIPTS)/clock_branches.tcl $(SCRIPTS)/test_clock_taps.tcl $(SCRIPTS)/route_layers.tcl \
+	    $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/cts_setup.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/cts.tcl
 	@$(STAGE) cts_hold --prefixes CTS_ --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS \

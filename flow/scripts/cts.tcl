@@ -255,6 +255,17 @@ set_propagated_clock [all_clocks]
 
 detailed_placement
 estimate_parasitics -placement
+
+# test clock multiplexers' clk inputs, see test_clock_taps.tcl
+if {$::env(CTS_TEST_CLOCK_MUXES) ne ""} {
+  source $::env(FLOW_DIR)/scripts/clock_branches.tcl
+  source $::env(FLOW_DIR)/scripts/test_clock_taps.tcl
+  lassign $::env(CTS_TEST_CLOCK_PINS) test_pin other_pin
+  tap_test_clocks clk $::env(CTS_TEST_CLOCK_MUXES) $test_pin $other_pin $::env(CTS_TEST_TAP_RADIUS) \
+    $::env(CTS_TEST_TAP_WIRE)
+  estimate_parasitics -placement
+  report_test_clock_taps clk $::env(CTS_TEST_CLOCK_MUXES) $test_pin $other_pin
+}
 report_stage cts_built
 
 # setup repair, at the slow corner alone (make runs this stage with STA_CORNERS=slow); hold repair

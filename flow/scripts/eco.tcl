@@ -186,6 +186,8 @@ if {$pass eq "setup"} {
     eco_worst setup max
 
     # Rounds of gate sizing on the extracted parasitics
+    # Buffer removal stays off here too: its slew estimate reads the global routes of the nets
+    # that the setup repair made, and crashed (signal 11 after EST-0026 on a new buffer's net).
     # Repair on global routes read r16's routed chip +0.049 ns, and the extraction at maximum RC
     # then read -0.182 ns. Resizing keeps every wire, so it can work on the extracted parasitics
     # themselves, where buffering could not (RSZ-0075). The scan flops may take their stronger
@@ -194,7 +196,7 @@ if {$pass eq "setup"} {
       eco_snapshot
       unset_dont_use [get_lib_cells */sg13g2_sdfrbpq_2]
       repair_timing -setup -setup_margin $::env(ECO_SIZING_MARGIN) -skip_buffering -skip_gate_cloning \
-        -skip_last_gasp
+        -skip_last_gasp -skip_buffer_removal
       set_dont_use [get_lib_cells */sg13g2_sdfrbpq_2]
       puts [format "eco: sizing round %d, setup WNS %.3f ns before routing" $round \
         [expr {[sta::worst_slack_cmd max] * 1e9}]]
