@@ -293,8 +293,9 @@ STATUS captures the fault status of the core. Each bit is synchronised into ``tc
 own, so a cause that is set less than three ``tck`` cycles before Capture-DR may be missed
 by that read. It is then seen by the next one. Likewise a cause cleared by an Update-DR can still
 read 1 in a read whose Capture-DR comes less than three ``tck`` cycles plus six ``clk`` cycles
-after it. Update-DR clears every cause that read 1 at Capture-DR, also one raised again since. A
-cause that read 0 and was set after Capture-DR stays set.
+after it. Update-DR clears every cause that read 1 at Capture-DR, also one raised again before
+the clear takes effect a few ``clk`` cycles later. A cause raised in the ``clk`` cycle of the clear
+or after it, or one that read 0 at Capture-DR, stays set.
 
 .. list-table::
    :header-rows: 1
@@ -448,8 +449,7 @@ MBIST_RUN during traffic                               samples and triggers are 
                                                        goes low, the memories are overwritten;
                                                        ``rst_n`` and a replica are needed afterwards
 CONTROL fault clear and a new fault in one cycle       the new fault is kept
-STATUS Update-DR and a new fault in one cycle          the new fault is kept unless its cause
-                                                       read 1 at Capture-DR
+STATUS clear and a new fault in one ``clk`` cycle      the new fault is kept
 =====================================================  ============================================
 
 Parts
