@@ -144,21 +144,21 @@ eco: route timing-route
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
 	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS STA_CORNERS \
 	  --inputs $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(BUILD)/reports/route_slow.json \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/buffer_chains.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/eco_setup.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
 	@ECO_PASS=test ECO_TEST_SDC=$(dir $(FUNC_SDC))capture.sdc $(STAGE) eco_test --prefixes ECO_ PEX_ FIX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
 	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
 	  --inputs $(BUILD)/eco_setup.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_test.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_test.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/buffer_chains.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/eco_test.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco_test.tcl
 	@ECO_PASS=hold ECO_HOLD_INPUT=eco_test $(STAGE) eco --prefixes ECO_ PEX_ FIX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
 	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
 	  --inputs $(BUILD)/eco_test.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_last.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_last.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/buffer_chains.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final_slow.spef $(BUILD)/final_typ.spef $(BUILD)/final_fast.spef $(BUILD)/final.v \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco_last.tcl
 

@@ -13,6 +13,7 @@ set build $::env(BUILD)
 set reports $build/reports
 set pass $::env(ECO_PASS)
 source $::env(FLOW_DIR)/scripts/eco_route.tcl
+source $::env(FLOW_DIR)/scripts/buffer_chains.tcl
 # the hold pass follows the test pass, or the setup pass where the test pass is not run
 set hold_input [expr {[info exists ::env(ECO_HOLD_INPUT)] ? $::env(ECO_HOLD_INPUT) : "eco_setup"}]
 switch $pass {
@@ -176,6 +177,8 @@ if {$pass eq "setup"} {
     estimate_parasitics -global_routing
     if {$repair_setup} {
       repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
+      # chains that the repair strung, see buffer_chains.tcl
+      remove_buffer_chains rebuffer* $::env(ECO_BUFFER_CHAIN_LEAST)
     }
     puts [format "eco: setup WNS %.3f ns after repair_timing, estimated" [expr {[sta::worst_slack_cmd max] * 1e9}]]
     detailed_placement
