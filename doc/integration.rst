@@ -570,13 +570,11 @@ Known limits of this build
 * Release 1.0 is built with one lane, so the longest replica is 128 taps. A REPLICA packet with
   more taps is dropped and sets PKT_ERROR. The requirements' peak-power workload names a
   256-tap replica, which needs the two lanes of the derivative.
-* Run r22 is signed off (``SIGNOFF PASS``, the whole run from a clean checkout). Its thinnest
-  margins are setup +0.012 ns at the slow corner (the lane's complex multiply), hold +0.003 ns at
-  the fast corner (a scan link), TDO +0.103 ns, and the ``clk`` port registers 0.403 ns from
-  their clock's mean arrival against 0.5. The kit's extra DRC rules, which the sign-off run
-  leaves out as a release does, were run apart on r22's GDS and passed.
+* The current layouts are runs r29 (``spirula``) and d11 (``spirula_two_lane``), both signed off
+  (``SIGNOFF PASS``, one ``make signoff`` from a clean checkout); the README gives their commits,
+  margins and open items.
 * With the delays of r13 at the slow corner, MBIST reported five macros failing at 115.2 MHz.
-  On r22's netlist, whose setup is met, MBIST passes on every macro at 115.2 MHz with the slow
+  On r29's netlist, whose setup is met, MBIST passes on every macro at 115.2 MHz with the slow
   and the fast delays (``make netlist-sims``), as on r19's.
 * ``tck`` must stay at or below a quarter of the ``clk`` frequency, and ``clk`` must run for
   MBIST, for the STATUS clear and for the release of ``rst_n``.

@@ -168,9 +168,10 @@ d10, the derivative beside r28, stopped in its ECO setup pass::
     Signal 11 received
     eco_setup: failed with status -11
 
-``rebuffer25226`` is a buffer of the same ``repair_timing`` call (77 buffers inserted in its first
-iteration at -0.852 ns, estimated on global routes). d08, the same flow on the RTL before ded8145,
-passed this step. The cause has not been traced. ``make rtl-compare`` on d10's routed netlist
+``rebuffer25226`` is one of 77 buffers that the pass's setup repair had inserted; the crash came
+in the first sizing round that followed it, at -0.852 ns extracted, whose move sequence began with
+buffer removal (``UnbufferMove``). d08, the same flow on the RTL before ded8145, passed this step.
+The cause is traced in ``runs/r29_d11_test_clock_tap.rst``. ``make rtl-compare`` on d10's routed netlist
 (``route.odb`` written out as Verilog, the RTL of ded8145) passed 12 runs, 2,352,322 trace lines
 with no difference, in 17 minutes with its spoiled netlist failing every run.
 

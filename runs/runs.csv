@@ -30,3 +30,5 @@ d07-eco-last-rounds,spirula_two_lane,eco,0.025,0.0,0.021,0,0,1281650,77745,51.4,
 r25-eco-last-rounds,spirula,eco,0.012,0.0,0.022,0,0,1111115,63750,50.8,3405 x 2408,2685 x 1682,1,e59d3c3
 r27-clean-9f113bd,spirula,eco,0.103,0.0,0.021,0,0,1110447,63835,50.8,3405 x 2408,2685 x 1682,1,9f113bd
 r28-clean-ded8145,spirula,eco,0.079,0.0,0.021,0,0,1117282,63951,50.9,3405 x 2408,2685 x 1682,1,ded8145
+r29-clean-7a6c472,spirula,eco,0.024,0.0,0.021,0,0,1116012,63869,50.9,3405 x 2408,2685 x 1682,1,7a6c472
+d11-clean-307c7b0,spirula_two_lane,eco,0.013,0.0,0.021,0,0,1289583,78025,51.6,3405 x 2510,2685 x 1784,2,307c7b0
