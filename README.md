@@ -46,6 +46,7 @@ restarted from its ECO setup pass at 307c7b0 in the same clone (r29's ECO has no
   whole runs d06 and d07, passed, and its `tool:` row is gone from `signoff/pending`.
 
 The project's own checks passed on both builds in the same `make signoff`.
+CI (`.ci/run` on a clean clone of fdbae79, empty HOME) exited 0 in 580 s.
 
 **Release 1.1 (`spirula`)** is r29's build, signed off at commit ca9ce7a (flow of 7a6c472).
 Release 1.0 is commit 306f24a (run r22), on the RTL before the repairs; it carries the three
@@ -143,7 +144,6 @@ Both parts:
 - The kit's extra DRC rules, which the whole run leaves out above 10,000 cells as a release does,
   were last run on r22's GDS (no counted marker); not on r29's or d11's.
 - No ATPG patterns exist; the scan capture pulse has not been simulated.
-- CI (`.ci/run`) was not run on the commits that land r29 and d11; the last CI pass is on f2e19b7.
 
 Release 1.0 (`spirula`):
 
