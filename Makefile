@@ -4,6 +4,7 @@ LEVEL ?= spirula
 LEVELS := spirula spirula_two_lane
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 
 # build folders of the level: release 1.0 keeps its own
 ifeq ($(LEVEL),spirula)
@@ -15,7 +16,7 @@ LEVEL_BUILD := build/$(LEVEL)
 endif
 export LEVEL
 
-.PHONY: all cases test mutants flow place image early checks scan-shift reset-x bsdl netlist-sims rtl-compare layout-checks rounds extra-drc signoff signoff-level ci clean
+.PHONY: all cases test mutants flow place image early checks scan-shift reset-x bsdl netlist-sims rtl-compare layout-checks rounds antenna-gds extra-drc signoff signoff-level ci clean
 
 all: place
 
@@ -113,6 +114,14 @@ rounds:
 	$(PYTHON) tests/rounds/round_check.py --design $(LEVEL_DESIGN) --out $(LEVEL_BUILD)/rounds
 	$(PYTHON) tests/rounds/round_check.py --design $(LEVEL_DESIGN) --out $(LEVEL_BUILD)/rounds --spoil
 
+# antenna ratios of the final GDS with the macros' gates and wires, each driver and diode counted
+# from the metal that joins it (tests/layout/antenna_gds.py), then two small layouts, the one
+# without a diode must fail
+ANTENNA_GDS = $(PYTHON_EXE) tests/layout/antenna_gds.py --out $(LEVEL_BUILD)/antenna_gds
+antenna-gds:
+	$(ANTENNA_GDS) --spoil
+	$(ANTENNA_GDS) --gds $(FLOW_BUILD)/final.gds --def $(FLOW_BUILD)/final.def --threads 4
+
 # the kit's extra DRC rules on the final GDS, apart from the whole run, which leaves them out
 EXTRA_DRC = $(LEVEL_BUILD)/extra_drc
 extra-drc:
@@ -135,7 +144,7 @@ signoff-%:
 signoff-level:
 	$(MAKE) -C flow all handoff
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-	$(MAKE) scan-shift reset-x layout-checks bsdl rounds netlist-sims
+	$(MAKE) scan-shift reset-x layout-checks bsdl rounds netlist-sims antenna-gds
 
 # what CI runs, for both levels
 ci:

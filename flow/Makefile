@@ -120,12 +120,12 @@ cts: $(CTS_INPUT)
 grt: cts
 	@STA_CORNERS=slow $(STAGE) grt --prefixes GRT_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS STA_CORNERS \
-	  --inputs $(BUILD)/cts.odb $(SDC_INPUTS) $(SCRIPTS)/grt.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	  --inputs $(BUILD)/cts.odb $(SDC_INPUTS) $(SCRIPTS)/grt.tcl $(SCRIPTS)/macro_diodes.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/grt_setup.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/grt.tcl
 	@$(STAGE) grt_hold --prefixes GRT_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS CTS_HOLD_BUFFER_PERCENT \
-	  --inputs $(BUILD)/grt_setup.odb $(SDC_INPUTS) $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/route_layers.tcl \
+	  --inputs $(BUILD)/grt_setup.odb $(SDC_INPUTS) $(SCRIPTS)/grt_hold.tcl $(SCRIPTS)/macro_diodes.tcl $(SCRIPTS)/route_layers.tcl \
 	    $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/grt.odb $(BUILD)/route.guide \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/grt_hold.tcl
@@ -142,23 +142,23 @@ route: grt
 eco: route timing-route
 	@ECO_PASS=setup STA_CORNERS=slow $(STAGE) eco_setup --prefixes ECO_ PEX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
-	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS STA_CORNERS \
+	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS GRT_MACRO_DIODE GRT_MACRO_DIODE_REACH STA_CORNERS \
 	  --inputs $(BUILD)/route.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef $(BUILD)/reports/route_slow.json \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/buffer_chains.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/macro_diodes.tcl $(SCRIPTS)/buffer_chains.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/eco_setup.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco.tcl
 	@ECO_PASS=test ECO_TEST_SDC=$(dir $(FUNC_SDC))capture.sdc $(STAGE) eco_test --prefixes ECO_ PEX_ FIX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
-	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
+	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS GRT_MACRO_DIODE GRT_MACRO_DIODE_REACH \
 	  --inputs $(BUILD)/eco_setup.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_test.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/buffer_chains.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_test.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/macro_diodes.tcl $(SCRIPTS)/buffer_chains.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/eco_test.odb \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco_test.tcl
 	@ECO_PASS=hold ECO_HOLD_INPUT=eco_test $(STAGE) eco --prefixes ECO_ PEX_ FIX_ \
 	  --variables FUNC_SDC SYNTH_DONT_USE ROUTE_SIGNAL_LAYERS DRT_FILL_CELLS DRT_END_ITERATION \
-	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS \
+	    DRT_ANTENNA_ROUNDS GRT_LAYER_ADJUSTMENTS GRT_MACRO_DIODE GRT_MACRO_DIODE_REACH \
 	  --inputs $(BUILD)/eco_test.odb $(BUILD)/route_slow.spef $(BUILD)/route_fast.spef \
-	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_last.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/buffer_chains.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
+	    $(SDC_INPUTS) $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_last.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/macro_diodes.tcl $(SCRIPTS)/buffer_chains.tcl $(SCRIPTS)/fanout_tree.tcl $(SCRIPTS)/route_layers.tcl $(LAYOUT_SCRIPTS) \
 	  --outputs $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final_slow.spef $(BUILD)/final_typ.spef $(BUILD)/final_fast.spef $(BUILD)/final.v \
 	  -- $(OPENROAD_LAYOUT) $(SCRIPTS)/eco_last.tcl
 

@@ -19,10 +19,17 @@ proc eco_snapshot {} {
   detailed_placement
 }
 
+source $::env(FLOW_DIR)/scripts/macro_diodes.tcl
+
 proc eco_reroute {name {drc_report ""}} {
   set block [ord::get_db_block]
   set reports $::env(BUILD)/reports
   set touched {}
+
+  # a repair at a macro pin makes a new net there, which needs its own diode
+  if {[macro_diodes $name] > 0} {
+    detailed_placement
+  }
 
   # Nets that the previous detailed route left with a violation are routed again too. In run
   # r13 a clock net crossed a macro on Metal4 and left four shorts.
@@ -79,6 +86,7 @@ proc eco_reroute {name {drc_report ""}} {
     incr round
   }
   check_antennas -report_file $reports/${name}_antennas.rpt
+  macro_diode_report $reports/${name}_macro_diodes.txt
   filler_placement $::env(DRT_FILL_CELLS)
   global_connect
   puts "$name: [drt::detailed_route_num_drvs] violations after routing"

@@ -27,44 +27,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Diodes at the macros
-# The SRAMs' abstracts carry no antenna figures, so a net into a macro pin, or out of one into a
-# gate, can break the antenna rule in the GDS while check_antennas passes. Each such input pin,
-# and each gate that a macro drives, gets a diode of its own beside it before routing. Clock
-# nets are left out: the tree drives each macro clock pin from a buffer beside it.
-set diode_master [[ord::get_db] findMaster $::env(GRT_MACRO_DIODE)]
-set targets {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-    if {[$iterm isInputSignal]} {
-      # beside the pin, just outside the macro's edge that holds it
-      lassign [$iterm getAvgXY] found x y
-      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - 3 * $dbu : [$box yMax] + 3 * $dbu}]
-      lappend targets [list $net $x $y]
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
-          lassign [[$load getInst] getLocation] x y
-          lappend targets [list $net $x $y]
-        }
-      }
-    }
-  }
-}
-set index 0
-foreach target $targets {
-  lassign $target net x y
-  set diode [odb::dbInst_create $block $diode_master macro_diode_$index]
-  [$diode findITerm A] connect $net
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  incr index
-}
-puts "grt: $index diodes beside the macros' pins and the gates they drive"
+# Diodes at the macros: each input pin of a macro, and each gate that a macro drives, gets a diode
+# beside it before routing (flow/scripts/macro_diodes.tcl)
+source $::env(FLOW_DIR)/scripts/macro_diodes.tcl
+macro_diodes grt
 global_connect
 detailed_placement
 check_placement -verbose

@@ -18,6 +18,9 @@ source $::env(FLOW_DIR)/scripts/route_layers.tcl
 # extracted hold is judged again at routing, and the ECO repairs what is left there.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+# a delay cell ahead of a macro pin makes a new net there, which needs its own diode
+source $::env(FLOW_DIR)/scripts/macro_diodes.tcl
+macro_diodes grt_hold
 detailed_placement
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/grt_congestion_hold.rpt
@@ -29,6 +32,7 @@ repair_antennas_held sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS)
   -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 check_placement -verbose
 check_antennas -report_file $reports/grt_antennas.rpt
+macro_diode_report $reports/grt_macro_diodes.txt
 
 global_connect
 estimate_parasitics -global_routing
