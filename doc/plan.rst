@@ -233,7 +233,9 @@ Metal1                  follow-pins on every row
 Metal5                  straps 2 um wide at 20.16 um across each macro's Metal4 supply pins
 TopMetal1               ring 10 um wide; vertical stripes 4 um wide at 50.4 um
 TopMetal2               ring 10 um wide; horizontal stripes 5 um wide at 50.4 um
-pad straps              fingers of at most 20 um, 3 um apart, from each of the twelve core
+ring                    VDD outside, VSS inside, 5 um apart on both layers (TM2.bR: 5 um beside
+                        a line over 5 um wide on a run over 50 um)
+pad straps              fingers of at most 20 um, 5 um apart, from each of the twelve core
                         supply pads to the ring
 ======================  ======================================================================
 
@@ -269,10 +271,16 @@ a millimetre long, which the placer does not see. In run r12, with a channel of 
 region, most of the angle solver was placed above row D, and its paths to the phase engine and
 the history macros missed setup by 1.4 ns on such detours.
 
-The SRAM abstracts carry no antenna figures, so the router's antenna check passes nets that break
-the rule in the GDS. Before global routing each macro input pin, and each gate that a macro output
-drives, gets an ``sg13g2_antennanp`` beside it (3,316 diodes). Antenna repair runs again after
-global and after detailed routing.
+The router's antenna check sees neither the gate behind an SRAM input pin with the SRAM's own wire
+to it (up to 41% of the limit) nor the driver inside an SRAM behind an output pin, so it passes
+nets that break the rule in the GDS. Each macro input pin, and each gate that a macro output
+drives, therefore gets an ``sg13g2_antennanp`` beside it, which joins the gate to a diffusion on
+the lowest metal of the route. Repairs make new nets at these pins (a buffer or delay cell ahead
+of an SRAM input), so the diodes are added before global routing, after the hold repair at global
+route and before every reroute of the ECO, wherever the pin's or gate's own net has none within
+60 um (``flow/scripts/macro_diodes.tcl``). Antenna repair runs again after global and after
+detailed routing. ``make antenna-gds`` measures the final GDS with the kit's antenna deck in a
+stricter copy, which counts a driver or diode only from the metal that joins it.
 
 Each signal port is drawn on its bond pad's TopMetal1. The bond pad cell is metal from Metal2 to
 TopMetal2, so the port is on the pad's own metal whichever layer names it. No signal wire is routed

@@ -9,7 +9,8 @@
 # Repairs make new nets at these pins (a buffer or delay cell ahead of a macro input, a buffer
 # beside a macro output), and a diode left on the old net protects nothing. Every stage that adds
 # cells before it routes therefore calls macro_diodes again, and then legalises: a pin or gate
-# whose own net has a diode within GRT_MACRO_DIODE_REACH um of it keeps that one.
+# that finds a diode of its own net within GRT_MACRO_DIODE_REACH um, not taken by another pin or
+# gate, keeps that one.
 
 # Pins and gates that need a diode: net, x, y (database units) of the place beside them
 proc macro_diode_targets {} {
@@ -42,22 +43,28 @@ proc macro_diode_targets {} {
   return $targets
 }
 
-# distance (database units) from x, y to the nearest diode on the net, or -1 where it has none
-proc macro_diode_distance {net x y} {
+# Distance (database units) from x, y to the nearest diode on the net that no other pin or gate
+# has taken, or -1 where there is none; a diode within reach is taken for this one.
+proc macro_diode_distance {net x y reach} {
   set best -1
+  set nearest {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne $::env(GRT_MACRO_DIODE)} continue
+    if {[[$inst getMaster] getName] ne $::env(GRT_MACRO_DIODE) || [dict exists $::macro_diode_taken [$inst getId]]} continue
     lassign [$inst getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best < 0 || $distance < $best} {
       set best $distance
+      set nearest [$inst getId]
     }
+  }
+  if {$best >= 0 && $best <= $reach} {
+    dict set ::macro_diode_taken $nearest 1
   }
   return $best
 }
 
-# Adds the diodes that are missing, named macro_diode_<stage>_<n>; the caller legalises them.
+# Adds the diodes that are missing, one for each pin and gate, named macro_diode_<stage>_<n>; the caller legalises them.
 # Returns the number added.
 proc macro_diodes {stage} {
   set block [ord::get_db_block]
@@ -65,10 +72,11 @@ proc macro_diodes {stage} {
   set master [[ord::get_db] findMaster $::env(GRT_MACRO_DIODE)]
   set reach [expr {round($::env(GRT_MACRO_DIODE_REACH) * $dbu)}]
   set index 0
+  set ::macro_diode_taken [dict create]
   set targets [macro_diode_targets]
   foreach target $targets {
     lassign $target net x y
-    set distance [macro_diode_distance $net $x $y]
+    set distance [macro_diode_distance $net $x $y $reach]
     if {$distance >= 0 && $distance <= $reach} continue
     # a held net (the delay lines') takes the diode too
     set held [$net isDoNotTouch]
@@ -78,6 +86,7 @@ proc macro_diodes {stage} {
     $net setDoNotTouch $held
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
+    dict set ::macro_diode_taken [$diode getId] 1
     incr index
   }
   puts "$stage: $index diodes added beside the macros' input pins and the gates that macros drive\
@@ -85,7 +94,7 @@ proc macro_diodes {stage} {
   return $index
 }
 
-# After legalisation: every target with its nearest diode, to a report file. Returns the number
+# After legalisation: every target with the diode that it takes, to a report file. Returns the number
 # of targets without a diode within reach.
 proc macro_diode_report {file} {
   set block [ord::get_db_block]
@@ -93,11 +102,12 @@ proc macro_diode_report {file} {
   set reach [expr {round($::env(GRT_MACRO_DIODE_REACH) * $dbu)}]
   set missing 0
   set handle [open $file w]
-  puts $handle "# pin or gate, net, distance in um to the nearest diode on its net (none: no diode)"
+  puts $handle "# pin or gate, net, distance in um to the nearest diode of its own on its net (none: no diode)"
+  set ::macro_diode_taken [dict create]
   set targets [macro_diode_targets]
   foreach target $targets {
     lassign $target net x y name
-    set distance [macro_diode_distance $net $x $y]
+    set distance [macro_diode_distance $net $x $y $reach]
     if {$distance < 0 || $distance > $reach} {
       incr missing
     }
