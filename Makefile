@@ -114,9 +114,9 @@ rounds:
 	$(PYTHON) tests/rounds/round_check.py --design $(LEVEL_DESIGN) --out $(LEVEL_BUILD)/rounds
 	$(PYTHON) tests/rounds/round_check.py --design $(LEVEL_DESIGN) --out $(LEVEL_BUILD)/rounds --spoil
 
-# antenna ratios of the final GDS with the macros' gates and wires, each driver and diode counted
-# from the metal that joins it (tests/layout/antenna_gds.py), then two small layouts, the one
-# without a diode must fail
+# the kit's antenna deck in a stricter copy that counts each driver and diode from the metal that
+# joins it (tests/layout/antenna_gds.py): two small layouts, of which the one without a diode must
+# fail, then the final GDS with the macros' gates and wires
 ANTENNA_GDS = $(PYTHON_EXE) tests/layout/antenna_gds.py --out $(LEVEL_BUILD)/antenna_gds
 antenna-gds:
 	$(ANTENNA_GDS) --spoil

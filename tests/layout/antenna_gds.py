@@ -179,19 +179,30 @@ def owner(instances, point):
 
 
 def judge(report, instances, label):
-    failed = []
-    standing = []
+    """Markers grouped by the gate's instance (each gate has a marker on each of its polygons and
+    layers), with the worst ratio of each. Returns True when none is over the allowance."""
+    groups = {}
     for category, ratio, limit, centre in markers(report):
-        if ratio is None or ratio > limit * ALLOWANCE:
-            failed.append((category, ratio, limit, centre))
+        name = owner(instances, centre) if instances else f"gate at ({centre[0]:.2f}, {centre[1]:.2f})"
+        over = ratio is None or ratio > limit * ALLOWANCE
+        worst = groups.get(name)
+        score = float("inf") if ratio is None else ratio / limit
+        if worst is None:
+            groups[name] = [over, score, category, ratio, limit, centre, 1]
         else:
-            standing.append((category, ratio, limit, centre))
+            worst[0] = worst[0] or over
+            worst[6] += 1
+            if score > worst[1]:
+                worst[1:6] = [score, category, ratio, limit, centre]
+    failed = {name: row for name, row in groups.items() if row[0]}
+    standing = {name: row for name, row in groups.items() if not row[0]}
     for title, rows in (("over the allowance", failed), (f"within {ALLOWANCE - 1:.0%} of the figure", standing)):
-        print(f"antenna gds: {label}: {len(rows)} markers {title}")
-        for category, ratio, limit, centre in sorted(rows, key=lambda row: -(row[1] or 1e9))[:40]:
+        count = sum(row[6] for row in rows.values())
+        print(f"antenna gds: {label}: {len(rows)} gates {title} ({count} markers)")
+        for name, row in sorted(rows.items(), key=lambda item: -item[1][1]):
+            over, score, category, ratio, limit, centre, markers_count = row
             figure = "no ratio" if ratio is None else f"{ratio:.1f} against {limit:.0f}"
-            where = owner(instances, centre) if instances else ""
-            print(f"  {category}: {figure} at ({centre[0]:.2f}, {centre[1]:.2f}) {where}")
+            print(f"  {name}: {category} {figure} at ({centre[0]:.2f}, {centre[1]:.2f}), {markers_count} markers")
     return not failed
 
 

@@ -106,6 +106,7 @@ release 1.0's are in `flow/spirula_two_lane.settings`, and its build goes to
 | `make rounds` | every bench run with a checker on the lanes' result round count, then a lowered bound that must fail |
 | `make rtl-compare` | every bench run on the RTL and on the routed netlist at zero delay, with every output pin traced at each `clk` and `tck` edge and the traces compared, then a netlist with one gate inverted that must fail (stands in for the derivative's RTL comparison) |
 | `make bsdl`, `make netlist-sims` | the BSDL from the RTL, checked through the TAP; MBIST and TAP runs on the routed netlist with slow and fast SDF; each with spoiled runs that must fail |
+| `make antenna-gds` | the kit's antenna deck in a stricter copy written at run time, which counts a driver or diode only from the metal that joins it: first on two small layouts, of which the one without a diode must fail, then on the final GDS with the macros' gates and wires, failing on a gate over 1.1 times the rule's figure (about an hour a part) |
 | `make extra-drc` | the kit's extra DRC rules on the final GDS, which the whole run leaves out (about 80 minutes) |
 | `make cases` | both parts' bench stimulus and expected results from the model |
 
