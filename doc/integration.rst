@@ -572,7 +572,10 @@ Known limits of this build
   256-tap replica, which needs the two lanes of the derivative.
 * The current layouts are runs r29 (``spirula``) and d11 (``spirula_two_lane``), both signed off
   (``SIGNOFF PASS``, one ``make signoff`` from a clean checkout); the README gives their commits,
-  margins and open items.
+  margins and open items. Two of the kit's rules that the whole sign-off run does not check are
+  broken: TM2.bR between the TopMetal2 core rings in r29's GDS (d11's grid has the same 2 um
+  gap), and the antenna ratio at an SRAM input in d11's GDS (the README's Known issues). The flow
+  from c6a4612 mends both causes.
 * With the delays of r13 at the slow corner, MBIST reported five macros failing at 115.2 MHz.
   On r29's netlist, whose setup is met, MBIST passes on every macro at 115.2 MHz with the slow
   and the fast delays (``make netlist-sims``), as on r19's.

@@ -1,0 +1,117 @@
+r30 and d12: a diode of its own at every macro pin after each repair, and the core rings 5 um apart
+===================================================================================================
+
+Both runs are one ``make signoff SIGNOFF_ARGS="-j 6 --record"`` in the main checkout at commit
+a81a3ae, the two levels side by side. The build folder was empty at the start of the session;
+synthesis to placement had run there at c6a4612, whose stages up to placement a81a3ae leaves
+unchanged, and the run kept them. Commit 3e395e1, made while the run was in its ECO, changes only
+the GDS antenna check's report and the README.
+
+Faults found on r29's and d11's GDS
+-----------------------------------
+
+Two faults of the signed-off layouts were measured on their GDS, outside the whole sign-off run:
+
+- ``spirula_two_lane``: the kit's antenna deck, in a copy that counts a driver or diode only from
+  the metal that joins it, read 226 on Metal4 against 200 at ``u_core.u_echo3.u_macro/A_ADDR[6]``
+  (net ``net13162``), with the gate and wire inside the SRAM.
+- ``spirula``: the kit's recommended rule TM2.bR (5 um beside a TopMetal2 line over 5 um wide on a
+  run over 50 um), two markers at (1702.32, 347.38) and (1702.32, 2060.48). The whole run leaves
+  the kit's extra rules out, and they were not run on r29's GDS.
+
+TM2.bR. The core ring is 10 um wide on TopMetal1 and TopMetal2, VDD outside and VSS inside, and
+its south and north sides run on TopMetal2. With ``PDN_RING_SPACING = 2`` the two rings stood
+2 um apart over the whole core width: in r30's power grid before the change (read from
+``pdn.odb``) the south VDD ring spanned x 333.5 to 3,071.14 um at y 336.38 to 346.38, the VSS ring
+y 348.38 to 358.38, and the north rings y 2,049.48 to 2,059.48 and 2,061.48 to 2,071.48. Both
+markers lie at the middle of these gaps: x (333.5 + 3,071.14) / 2 = 1,702.32, y 347.38 and
+2,060.48. ``PDN_RING_SPACING`` is now 5 um (commit c6a4612); the grid of r30 has the rings at y
+333.38 to 343.38 and 348.38 to 358.38 in the south, 2,049.48 to 2,059.48 and 2,064.48 to
+2,074.48 in the north, and the stage joined all twelve core supply pads as before.
+
+Antenna. The SRAM abstracts carry an antenna gate area but the router's check does not see the
+SRAM's own wire to the gate (up to 41% of the limit), nor the driver inside an SRAM behind an
+output pin. The flow had put a diode beside each macro input pin and each gate that a macro
+drives once, before global routing. The repairs after it (at global route, and the ECO's setup,
+test and hold passes) put buffers and delay cells ahead of SRAM inputs, and the pin then sits on
+a new net without a diode; ``net13162`` is such a repair's name. d11's database was not at hand
+to trace that net.
+
+``flow/scripts/macro_diodes.tcl`` (commits c6a4612 and a81a3ae) gives each macro input pin
+and each gate that a macro output drives a diode of its own on its own net: one within 60 um
+(``GRT_MACRO_DIODE_REACH``) that no other pin or gate has taken is kept, and otherwise a new one
+goes beside it. It runs before global routing (as before), after the hold repair at global route,
+and before every reroute of the ECO, and writes each pin and gate with the distance to its diode
+(``reports/*_macro_diodes.txt``). Macro clock pins are included now.
+
+Logs of r30 and d12::
+
+    r30 grt:       3338 diodes added ... (3338 such pins and gates)
+    r30 grt_hold:  99 diodes added; 3338 pins and gates, 33 without a diode within 60 um
+    r30 eco_setup: 69 diodes added; 12 without a diode within 60 um
+    d12 grt:       3338 diodes added
+    d12 grt_hold:  144 diodes added; 54 without a diode within 60 um
+    d12 eco_setup: 100 diodes added; 54 without a diode within 60 um
+
+A pin or gate left beyond 60 um after legalisation (rows stop 20 um from a macro and fill up
+beside its pins) still has the diode that was made for it, 60 to 112 um away in r30's report
+after global route, and gets another at the next reroute.
+
+The antenna check on the GDS
+----------------------------
+
+``make antenna-gds`` (``tests/layout/antenna_gds.py``) writes the stricter copy of the kit's
+antenna deck into the build at run time, runs it on the final GDS, names the instance that holds
+each marker's gate, and fails on a gate whose cumulative ratio exceeds 1.1 times the rule's
+figure (220 against 200). Its spoiled layouts, an inverter whose input has a 300 um Metal1 wire,
+fail without a diode (410.3 against 200) and pass with one joined on Metal1.
+
+Probe on r30's routed database, before the ECO: the flow's ``gds.py`` streamed ``route.def``
+(copied out of the build) to a GDS in a probe folder, and the check ran on it (70 minutes on the
+loaded machine)::
+
+    8 gates over the allowance (78 markers)
+      tree_56_0_9 (sg13g2_buf_2): Ant.b_Metal4 410.2 against 200
+      u_core.cell_data[101]$_DFF_P_ (sg13g2_sdfrbpq_1): Ant.b_Metal4 324.1 against 200
+      u_core.cell_data[124]$_DFF_P_ (sg13g2_sdfrbpq_1): Ant.b_Metal4 312.6 against 200
+      u_core.hist1_bist_wdata[1]$_DFF_PN0_ (sg13g2_sdfrbpq_1): Ant.b_Metal3 289.4 against 200
+      _86398_ (sg13g2_slgcp_1): Ant.b_Metal2 276.8 against 200
+      u_core.u_sb_rx.u_fifo.storage[16][10]$_DFF_P_ (sg13g2_sdfrbpq_1): Ant.b_Metal2 275.7 against 200
+      u_core.u_angle_solver.read_pipe[0]$_DFF_PN0_ (sg13g2_sdfrbpq_1): Ant.b_Metal4 227.8 against 200
+      u_core.hist1_bist_addr[4]$_DFF_PN0_ (sg13g2_sdfrbpq_1): Ant.b_Metal3 220.5 against 200
+    3 gates within 10% of the figure (213.5, 200.7, 200.0)
+
+No marker lay in a macro. Every gate over the allowance is a standard cell; the two traced in the
+routed database, ``tree_56_0_9/A`` and the clock gate ``_86398_``, are on nets that standard
+cells drive. The router's own check passes them: for ``tree_56_1_1_net`` (driver ``tree_56_1_1``
+at y 1,196 um, loads up to 340 um away, routed on Metal1 to Metal5) the route stage's
+``check_antennas`` report allows 96,852 from Metal3 on, because the driver's diffusion is on the
+net, while the stricter deck finds ``tree_56_0_9``'s gate joined to a diffusion only above
+Metal4. The ECO's antenna rounds act only on nets that ``check_antennas`` names, so such nets
+stay; mending them needs a diode beside each gate that the stricter deck names, on the routed
+database, which the flow does not yet do.
+
+State at the end of this record
+-------------------------------
+
+Both runs were still in their ECO's test pass (``spirula``: four reroutes done, the last of 98
+nets; the derivative: its setup pass ended after two sizing rounds) when this record was written,
+at 2026-12-26 01:30 UTC, and were stopped with the session. Figures so far, from the flow's own
+reports at the slow corner:
+
+==========================  ==========================  ==========================
+figure                      r30 (``spirula``)            d12 (``spirula_two_lane``)
+==========================  ==========================  ==========================
+global route, slow          setup -0.247 ns             setup -0.132 ns
+detailed route, slow        setup +0.103 ns             setup -0.440 ns
+ECO setup pass, extracted   setup +0.103 ns             -0.231 ns, then two sizing
+                                                        rounds (+0.022 ns estimated
+                                                        before the second's reroute)
+==========================  ==========================  ==========================
+
+On the placed databases of the new grid, ``make -C flow ci`` (floorplan, supply pad and scan
+checks, each with spoiled copies that must fail) passed on both levels, and ``make early`` ended
+``SIGNOFF PARTIAL``, 4 passed, on both.
+
+Not run: the rest of the ECO, the GDS, the whole sign-off run, the own checks, ``make
+antenna-gds`` on a final GDS and the kit's extra DRC rules on either part.

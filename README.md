@@ -52,6 +52,18 @@ CI (`.ci/run` on a clean clone of fdbae79, empty HOME) exited 0 in 580 s.
 Release 1.0 is commit 306f24a (run r22), on the RTL before the repairs; it carries the three
 design faults above.
 
+**Layout faults that the whole run does not show** were found on the GDS of r29 and d11 after
+their sign-off (Known issues below): the kit's recommended rule TM2.bR between the TopMetal2 core
+rings in r29 (d11's grid has the same gap), and an antenna ratio over the rule at an SRAM input
+of the derivative, with the gate and wire inside the SRAM. The flow from c6a4612 mends both causes: the rings stand 5 um
+apart, and every macro input pin and every gate that a macro drives gets a diode of its own on
+its own net after each repair (`flow/scripts/macro_diodes.tcl`). `make antenna-gds` measures the
+final GDS with the kit's antenna deck in a stricter copy.
+
+Runs r30 and d12 of this flow (`runs/r30_d12_antenna_rings.rst`, commit a81a3ae) were in their
+ECO when the README was last written and have no sign-off result, so the figures below are still
+r29's and d11's, and neither mend has been measured on a final GDS.
+
 ## Targets and results
 
 From the whole sign-off runs r29 (`spirula`) and d11 (`spirula_two_lane`) of the repaired design
@@ -125,6 +137,26 @@ release 1.0's are in `flow/spirula_two_lane.settings`, and its build goes to
 | `doc/` | specification: plan, interface, compression, sounding, test, verification, integration, review |
 | `runs/` | table of runs, sign-off figures, a record of each run that decided something, and the history |
 
+## Known issues
+
+Faults of the signed-off layouts that the whole sign-off run does not show, by the name that they
+have there:
+
+- `spirula:drc:rule/TM2.bR`: two markers in r29's GDS (release 1.1), at (1702.32, 347.38) and
+  (1702.32, 2060.48) in `spirula`, where the 10 um TopMetal2 rings of the south and north core
+  sides stand 2 um apart over the core's width (5 um asked). d11's grid has the same gap. The grid
+  of c6a4612 sets them 5 um apart (r30's power grid: 333.38 to 343.38 and 348.38 to 358.38 um in
+  the south). The kit's extra rules have not been run on a GDS of the new grid.
+- Antenna in the GDS: on d11's GDS the stricter copy of the kit's antenna deck reads 226 on Metal4
+  against 200 at `u_core.u_echo3.u_macro/A_ADDR[6]` (net `net13162`), by its name a net that a
+  repair made ahead of the SRAM input after the diodes had been placed (d11's database was not at
+  hand to trace it). r29's GDS has not been measured so.
+  The flow now gives each macro input pin and each gate that a macro drives a diode of its own
+  after every repair. On r30's routed database before the ECO, streamed to a GDS, the stricter
+  deck found no marker in a macro, but 8 standard-cell gates over 220 (worst 410.2 on Metal4 at
+  `tree_56_0_9`, on a fanout-tree net), which the router's check passes. A final GDS of the new
+  flow has not been measured.
+
 ## Open items
 
 Both parts:
@@ -143,7 +175,7 @@ Both parts:
   stage therefore runs in its own folder of the build (`build/.../work/STAGE`), where such files
   stay.
 - The kit's extra DRC rules, which the whole run leaves out above 10,000 cells as a release does,
-  were last run on r22's GDS (no counted marker); not on r29's or d11's.
+  passed on r22's GDS; on r29's GDS they found TM2.bR (Known issues). Not run on a GDS of the current flow.
 - No ATPG patterns exist; the scan capture pulse has not been simulated.
 
 Release 1.0 (`spirula`):
