@@ -94,9 +94,11 @@ database, which the flow does not yet do.
 State at the end of this record
 -------------------------------
 
-Both runs were still in their ECO's test pass (``spirula``: four reroutes done, the last of 98
-nets; the derivative: its setup pass ended after two sizing rounds) when this record was written,
-at 2026-12-26 01:30 UTC, and were stopped with the session. Figures so far, from the flow's own
+Neither run had reached its GDS when this record was last written, at 2026-12-26 02:00 UTC, and
+both were stopped with the session. ``spirula`` was in the ECO's hold pass: its test pass had
+routed 2,226, 450, 98 and 127 nets again and left 12, 22, 34 and then 40 router violations, which
+the next reroute takes up. The derivative was in the test pass, after a setup pass of two sizing
+rounds. Figures so far, from the flow's own
 reports at the slow corner:
 
 ==========================  ==========================  ==========================

@@ -46,7 +46,9 @@ restarted from its ECO setup pass at 307c7b0 in the same clone (r29's ECO has no
   whole runs d06 and d07, passed, and its `tool:` row is gone from `signoff/pending`.
 
 The project's own checks passed on both builds in the same `make signoff`.
-CI (`.ci/run` on a clean clone of fdbae79, empty HOME) exited 0 in 580 s.
+CI (`.ci/run` on a clean clone of fdbae79, empty HOME) exited 0 in 580 s. On a clean clone of
+11bf475 (the flow of a81a3ae) it exited 0 in 52 min, run at low priority beside the two layout
+runs r30 and d12.
 
 **Release 1.1 (`spirula`)** is r29's build, signed off at commit ca9ce7a (flow of 7a6c472).
 Release 1.0 is commit 306f24a (run r22), on the RTL before the repairs; it carries the three
