@@ -81,15 +81,14 @@ loaded machine)::
       u_core.hist1_bist_addr[4]$_DFF_PN0_ (sg13g2_sdfrbpq_1): Ant.b_Metal3 220.5 against 200
     3 gates within 10% of the figure (213.5, 200.7, 200.0)
 
-No marker lay in a macro. Every gate over the allowance is a standard cell; the two traced in the
-routed database, ``tree_56_0_9/A`` and the clock gate ``_86398_``, are on nets that standard
-cells drive. The router's own check passes them: for ``tree_56_1_1_net`` (driver ``tree_56_1_1``
-at y 1,196 um, loads up to 340 um away, routed on Metal1 to Metal5) the route stage's
-``check_antennas`` report allows 96,852 from Metal3 on, because the driver's diffusion is on the
-net, while the stricter deck finds ``tree_56_0_9``'s gate joined to a diffusion only above
-Metal4. The ECO's antenna rounds act only on nets that ``check_antennas`` names, so such nets
-stay; mending them needs a diode beside each gate that the stricter deck names, on the routed
-database, which the flow does not yet do.
+No marker lay in a macro. Every gate over the allowance is a standard cell. The two traced in the
+routed database, ``tree_56_0_9/A`` and the clock gate input ``_86398_/SCE``, are on nets that
+standard cells drive, and the route stage's ``check_antennas`` names both with the deck's figures:
+409.51 on Metal4 for ``tree_56_0_9/A`` (net ``tree_56_1_1_net``) and 275.85 on Metal2 for
+``_86398_/SCE`` (net ``tree_64_0_20_net``), each against 200. They are the detailed route's
+leftovers, which the ECO's antenna rounds take up: each ECO reroute repairs until
+``check_antennas`` finds none, and r30's test pass ended with none. Whether the final GDS agrees
+is for ``make antenna-gds`` on it.
 
 State at the end of this record
 -------------------------------

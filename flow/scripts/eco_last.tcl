@@ -226,6 +226,78 @@ proc beside_macro {db_pin} {
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
+# Nets that the previous detailed route left with a violation
+# eco_reroute routes these again in detail, but along the global route that they already have:
+# the incremental global route takes up only the nets of cells that were added, resized or moved.
+# In run r30 the clock net clknet_5_13_0__42172_ kept a global route from the route stage that
+# ran 190 um down a column of gcells over the east edge of u_hist1's SRAM, whose Metal2 to Metal4
+# there are the SRAM's supply pins and obstructions. The route stage and each of the eight ECO
+# reroutes after it left shorts of that net on Metal4 there.
+proc drc_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach {found name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+      if {$name ni {VDD VSS}} {
+        lappend nets $name
+      }
+    }
+    close $handle
+  }
+  return [lsort -unique $nets]
+}
+
+# Within an incremental global route (after eco_snapshot): one input pin of each of these nets
+# is taken off it while the global router closes the changes so far and opens again, and then
+# joined again, so that the router routes the net anew from the congestion of now instead of
+# keeping its route. Moving a cell away and back, or taking a pin off and back within one opening,
+# left r30's route as it was; the pin taken off across a closing gave that clock net a route
+# through the 60 um channel between u_echo3 and u_hist1 (probe on r30's test-pass database).
+# The nets' wires are removed for the detailed route. Returns the number of nets so released.
+proc route_again_globally {names report} {
+  set block [ord::get_db_block]
+  set taken {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      puts "eco: WARNING: net $name of the router's report is not a signal net here; its global route stays"
+      continue
+    }
+    set pin NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+        set pin $iterm
+        break
+      }
+    }
+    if {$pin eq "NULL"} {
+      puts "eco: WARNING: no input pin on $name; its global route stays"
+      continue
+    }
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $pin disconnect
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend taken [list $pin $net $held]
+  }
+  if {[llength $taken] == 0} {
+    return 0
+  }
+  global_route -end_incremental -congestion_report_file $report
+  global_route -start_incremental
+  foreach entry $taken {
+    lassign $entry pin net held
+    $pin connect $net
+    $net setDoNotTouch $held
+    puts "eco: [$net getName] routed again from the global route, by\
+      [[$pin getInst] getName]/[[$pin getMTerm] getName] taken off and joined again"
+  }
+  return [llength $taken]
+}
+
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_last_electrical.rpt
 set index 0
 for {set round 1} {1} {incr round} {
@@ -245,10 +317,14 @@ for {set round 1} {1} {incr round} {
   puts "eco: last fixes, round $round: [llength $hold_pins] hold endpoints,\
     [llength $slew_pins] macro inputs over their slew, [llength $cap_pins] macro outputs over their\
     capacitance[expr {$round == 1 ? " less $::env(ECO_CAP_MARGIN)%" : ""}]"
-  if {[llength $early_pins] + [llength $hold_pins] + [llength $slew_pins] + [llength $cap_pins] == 0} break
+  set previous_drc $reports/[expr {$round == 1 ? "eco_hold" : "eco_last_[expr {$round - 1}]"}]_drc.rpt
+  set drc_names [drc_nets $previous_drc]
+  puts "eco: last fixes, round $round: [llength $drc_names] nets with a violation of the previous detailed route"
+  if {[llength $early_pins] + [llength $hold_pins] + [llength $slew_pins] + [llength $cap_pins] + [llength $drc_names] == 0} break
   if {$round > $::env(FIX_LAST_ROUNDS)} {
     puts "eco: WARNING: [llength $slew_pins] macro inputs over their slew and [llength $cap_pins] macro\
-      outputs over their capacitance after $::env(FIX_LAST_ROUNDS) rounds"
+      outputs over their capacitance, and [llength $drc_names] nets with a violation of the detailed\
+      route, after $::env(FIX_LAST_ROUNDS) rounds"
     break
   }
   if {!$snapshot_taken} {
@@ -285,7 +361,8 @@ for {set round 1} {1} {incr round} {
   }
   set early_pins {}
   detailed_placement
-  eco_reroute eco_last_$round $reports/[expr {$round == 1 ? "eco_hold" : "eco_last_[expr {$round - 1}]"}]_drc.rpt
+  route_again_globally $drc_names $reports/eco_last_${round}_release_congestion.rpt
+  eco_reroute eco_last_$round $previous_drc
   write_db $build/final.odb
   write_def $build/final.def
   write_verilog $build/final.v

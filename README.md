@@ -156,8 +156,10 @@ have there:
   The flow now gives each macro input pin and each gate that a macro drives a diode of its own
   after every repair. On r30's routed database before the ECO, streamed to a GDS, the stricter
   deck found no marker in a macro, but 8 standard-cell gates over 220 (worst 410.2 on Metal4 at
-  `tree_56_0_9`, on a fanout-tree net), which the router's check passes. A final GDS of the new
-  flow has not been measured.
+  `tree_56_0_9`, on a fanout-tree net). The route stage's `check_antennas` names the two of them traced
+  with the same figures (`tree_56_0_9` and `_86398_`), and the ECO's antenna rounds take such
+  leftovers up. A final GDS of the new flow
+  has not been measured.
 
 ## Open items
 
