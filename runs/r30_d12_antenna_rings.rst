@@ -90,6 +90,35 @@ leftovers, which the ECO's antenna rounds take up: each ECO reroute repairs unti
 ``check_antennas`` finds none, and r30's test pass ended with none. Whether the final GDS agrees
 is for ``make antenna-gds`` on it.
 
+A clock net over an SRAM's edge
+-------------------------------
+
+r30's router left shorts on one net from the route stage on: ``clknet_5_13_0__42172_``, from
+``clkbuf_5_13_0__42172_`` at (2,103, 1,196) um to ``leaf_split_186_015548`` at (2,077, 928) um,
+either side of ``u_echo3``. Its global route (``route.guide``) went 650 um east, down a column of
+gcells from x 2,750.4 to 2,757.6 um over the east edge of ``u_hist1`` (x 2,338.5 to 2,755.14 um),
+and back west below it. There the SRAM's Metal2 to Metal4 are its supply pins and obstructions,
+and the router left Metal4 shorts with the SRAM's VSS and its obstructions at x 2,742 to 2,750 um
+in the route stage (10 entries of the net in ``route_drc.rpt``) and in every ECO reroute after it:
+the setup pass, the test pass's four (12, 22, 34 and 40 violations), the hold pass (12), and the
+first two last rounds of the hold pass as first run (28 and 36), which was stopped then.
+
+The ECO's reroutes remove such a net's wire and route it again in detail, but along the global
+route that it had: the incremental global route routes only the nets of cells that were added,
+resized or moved. Probes on r30's test-pass database, each closing the incremental global route
+and printing the net's guides: removing the wire, moving a cell of the net one row and back, or
+taking a pin off and joining it again within one opening left the old route; taking the pin off
+across a closing and opening routed the net down the channel between ``u_echo3`` and ``u_hist1``
+(x 2,282.4 to 2,289.6 um). The hold pass's last rounds (``flow/scripts/eco_last.tcl``, commit
+0e1fe95) now do that for each net of the previous detailed route's report, and a round runs while
+any is left, up to ``FIX_LAST_ROUNDS``.
+
+r30's ``eco`` stage was run again from its test pass with this. Round 1 released the net; the
+database written after it has the net's wire between x 2,077 and 2,284 um and its guides in that
+channel. The router's count after the round's detailed route stayed 12, at the old place and
+naming the net, which the database written after it no longer has there; the whole run's routing
+check, which reads the database afresh, judges it.
+
 State at the end of this record
 -------------------------------
 

@@ -240,6 +240,12 @@ def main():
     parser.add_argument("--spoil", action="store_true",
                         help="judge two small layouts instead: without a diode (must fail), with one (must pass)")
     args = parser.parse_args()
+    # KLayout takes a relative report path from the deck's folder, so every path is made absolute
+    args.out = os.path.abspath(args.out)
+    if args.gds:
+        args.gds = os.path.abspath(args.gds)
+    if args.def_file:
+        args.def_file = os.path.abspath(args.def_file)
     os.makedirs(args.out, exist_ok=True)
     pdk, decks = kit_decks()
     deck = strict_deck(decks, args.out)
