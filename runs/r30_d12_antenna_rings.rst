@@ -119,15 +119,71 @@ channel. The router's count after the round's detailed route stayed 12, at the o
 naming the net, which the database written after it no longer has there; the whole run's routing
 check, which reads the database afresh, judges it.
 
+r30 to sign-off
+---------------
+
+After the ECO's hold pass was mended (above), r30 was resumed at commit 917d68d in the same build
+with ``make signoff-spirula SIGNOFF_ARGS="-j 6 --record"``; the setup and test passes were kept,
+since their inputs had not changed. The hold pass's last rounds ran three times and stopped at
+``FIX_LAST_ROUNDS``::
+
+    round 1: 2 hold endpoints, 11 macro inputs over their slew, 9 macro outputs near their capacitance, 1 net of the router's report
+    round 2: 5 hold endpoints, 0 over their slew, 0 near their capacitance, 1 net
+    round 3: 0 hold endpoints, 4 over their slew (u_echo2 A_BIST_DIN[32] to [38]), 0, 1 net
+    round 4: 0 hold endpoints, 5 over their slew (u_echo2 A_BIST_DIN[49] to [57]), 0, 1 net: WARNING, stopped
+
+Each round buffered the SRAM inputs over their slew, and the next found others of the same
+SRAM's BIST data inputs just over it: the round takes only the pins over the limit, with no margin.
+
+Flow timing of the final database, one corner a session: setup +0.103 ns at slow (worst group
+``tck``; ``clk`` +0.180 ns), hold +0.026 ns at slow and +0.022 ns at fast.
+
+The whole run (``build/signoff/spirula/report.json``)::
+
+    FAIL  electrical   41 of 46 items passed
+            fail slew/func/slow_1p08V_125C: 5 pins over; worst u_core.u_echo2.u_macro/A_BIST_DIN[57]
+            0.5977 ns (at most 0.5952), u_core.u_echo2.u_macro/A_BIST_DIN[55] 0.5977 ns (at most 0.5952)
+            (the same in modes mbist, shift, bscan and capture)
+    PASS  routing      6 of 6;  PASS  antenna 1 of 1;  PASS  drc 3 of 3;  PASS  lvs 28 of 28
+    PASS  slack        102 of 102;  PASS  clocks 52 of 52;  PASS  ir 2 of 2;  PASS  rtl 7 of 7
+    SIGNOFF FAIL spirula (not signed off): 28 passed; failed: electrical
+
+Its figures: setup +0.103 ns at slow in every mode, hold +0.022 ns at fast, router violations 0,
+DRC violations 0, static drop 0.123% (1.478 mV), power 33.93 mW, 64,404 placed cells, 50.96%
+utilisation (``--record`` wrote these to ``runs/signoff.csv``; the file was set back to r29's
+and d11's, the signed-off builds). The routing check reads the database afresh and found no short: the clock net over
+``u_hist1`` is mended. The FAIL stopped ``make signoff-level`` before the own checks.
+
+``make antenna-gds LEVEL=spirula`` on r30's final GDS (run by hand beside the whole run, after the
+path fix of 917d68d)::
+
+    antenna gds: spoiled layouts judged as expected: without a diode FAIL, with a diode pass
+    antenna gds: build/flow/final.gds: 0 gates over the allowance (0 markers)
+    antenna gds: build/flow/final.gds: 2 gates within 10% of the figure (18 markers)
+      place14406 (sg13g2_buf_1): Ant.b_Metal4 200.7 against 200 at (1030.68, 1900.32), 8 markers
+      u_core.cell_data[188]$_DFF_P_ (sg13g2_sdfrbpq_1): Ant.b_Metal3 200.4 against 200 at (1384.56, 955.12), 10 markers
+    antenna gds: pass, no marker over 1.10 times its figure
+
+No marker lies in a macro. The layout is in ``doc/images/spirula_routed_r30.png`` and its
+congestion in ``doc/images/spirula_congestion_r30.png`` (``make -C flow image-routed
+congestion-map`` of this build).
+
 State at the end of this record
 -------------------------------
 
-Neither run had reached its GDS when this record was last written, at 2026-12-26 02:00 UTC, and
-both were stopped with the session. ``spirula`` was in the ECO's hold pass: its test pass had
-routed 2,226, 450, 98 and 127 nets again and left 12, 22, 34 and then 40 router violations, which
-the next reroute takes up. The derivative was in the test pass, after a setup pass of two sizing
-rounds. Figures so far, from the flow's own
-reports at the slow corner:
+Written at 2026-12-26 08:30 UTC, when the session had to land:
+
+- r30 (``spirula``): whole run ``SIGNOFF FAIL`` on the five slew pins above; antenna check on the
+  GDS passed. ``make extra-drc LEVEL=spirula`` (the kit's extra rules, TM2.bR among them) was
+  started on r30's GDS at 06:52 and had not ended. The own checks other than the antenna check
+  were not run on r30.
+- d12 (``spirula_two_lane``): the test pass ended with no router violation; the hold pass, with
+  the mended script, was in its third last round (5 SRAM inputs over their slew) and had no GDS.
+  Its run stops with this landing.
+- CI: ``.ci/run`` on a clean clone of 917d68d with an empty HOME exited 0 in 3,898 s, at low
+  priority beside the two layout runs and the antenna and extra DRC checks.
+
+Figures of the runs before the ECO, from the flow's own reports at the slow corner:
 
 ==========================  ==========================  ==========================
 figure                      r30 (``spirula``)            d12 (``spirula_two_lane``)
@@ -142,6 +198,3 @@ ECO setup pass, extracted   setup +0.103 ns             -0.231 ns, then two sizi
 On the placed databases of the new grid, ``make -C flow ci`` (floorplan, supply pad and scan
 checks, each with spoiled copies that must fail) passed on both levels, and ``make early`` ended
 ``SIGNOFF PARTIAL``, 4 passed, on both.
-
-Not run: the rest of the ECO, the GDS, the whole sign-off run, the own checks, ``make
-antenna-gds`` on a final GDS and the kit's extra DRC rules on either part.

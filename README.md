@@ -62,9 +62,19 @@ apart, and every macro input pin and every gate that a macro drives gets a diode
 its own net after each repair (`flow/scripts/macro_diodes.tcl`). `make antenna-gds` measures the
 final GDS with the kit's antenna deck in a stricter copy.
 
-Runs r30 and d12 of this flow (`runs/r30_d12_antenna_rings.rst`, commit a81a3ae) were in their
-ECO when the README was last written and have no sign-off result, so the figures below are still
-r29's and d11's, and neither mend has been measured on a final GDS.
+The hold pass of 0e1fe95 also gives a new global route to each net that the previous detailed
+route left with a violation: in r30 a clock net had kept, from the route stage on, a global route
+over the east edge of `u_hist1`, where the router left Metal4 shorts in every reroute.
+
+Run r30 of this flow (`runs/r30_d12_antenna_rings.rst`; commit a81a3ae to the ECO's test pass,
+917d68d from its hold pass) ended `SIGNOFF FAIL spirula (not signed off): 28 passed; failed:
+electrical`: five BIST data inputs of `u_echo2`'s SRAM at 0.5977 ns of slew against 0.5952 at
+slow, left when the ECO's last rounds stopped at their limit of three. Routing, antenna, DRC and
+LVS passed, setup +0.103 ns at slow, hold +0.022 ns at fast. `make antenna-gds` passed on its GDS
+(no gate over 220; two at 200.7 and 200.4; none in a macro). The kit's extra rules had not ended
+on it, and the other own checks did not run. d12 (`spirula_two_lane`) was in the ECO's hold pass
+at the landing and has no GDS. The figures below are therefore still r29's and d11's, the signed-off
+builds.
 
 ## Targets and results
 
@@ -148,18 +158,15 @@ have there:
   (1702.32, 2060.48) in `spirula`, where the 10 um TopMetal2 rings of the south and north core
   sides stand 2 um apart over the core's width (5 um asked). d11's grid has the same gap. The grid
   of c6a4612 sets them 5 um apart (r30's power grid: 333.38 to 343.38 and 348.38 to 358.38 um in
-  the south). The kit's extra rules have not been run on a GDS of the new grid.
+  the south). The kit's extra rules have not yet ended on a GDS of the new grid.
 - Antenna in the GDS: on d11's GDS the stricter copy of the kit's antenna deck reads 226 on Metal4
   against 200 at `u_core.u_echo3.u_macro/A_ADDR[6]` (net `net13162`), by its name a net that a
   repair made ahead of the SRAM input after the diodes had been placed (d11's database was not at
   hand to trace it). r29's GDS has not been measured so.
   The flow now gives each macro input pin and each gate that a macro drives a diode of its own
-  after every repair. On r30's routed database before the ECO, streamed to a GDS, the stricter
-  deck found no marker in a macro, but 8 standard-cell gates over 220 (worst 410.2 on Metal4 at
-  `tree_56_0_9`, on a fanout-tree net). The route stage's `check_antennas` names the two of them traced
-  with the same figures (`tree_56_0_9` and `_86398_`), and the ECO's antenna rounds take such
-  leftovers up. A final GDS of the new flow
-  has not been measured.
+  after every repair. On r30's final GDS (`spirula`, not signed off) `make antenna-gds` passed: no
+  gate over 220, two at 200.7 and 200.4, none in a macro. The derivative has no GDS of the new
+  flow yet.
 
 ## Open items
 
@@ -179,7 +186,12 @@ Both parts:
   stage therefore runs in its own folder of the build (`build/.../work/STAGE`), where such files
   stay.
 - The kit's extra DRC rules, which the whole run leaves out above 10,000 cells as a release does,
-  passed on r22's GDS; on r29's GDS they found TM2.bR (Known issues). Not run on a GDS of the current flow.
+  passed on r22's GDS; on r29's GDS they found TM2.bR (Known issues). On r30's GDS they had not
+  ended at the landing.
+- r30's whole run fails electrical: the ECO's last rounds buffer only the SRAM inputs over their
+  slew, with no margin, and the next round finds others of the same SRAM just over it (4, then 5
+  BIST data inputs of `u_echo2`) until the limit of three rounds. d12's hold pass shows the same
+  pattern (5 in its third round).
 - No ATPG patterns exist; the scan capture pulse has not been simulated.
 
 Release 1.0 (`spirula`):
