@@ -171,11 +171,16 @@ congestion-map`` of this build).
 State at the end of this record
 -------------------------------
 
-Written at 2026-12-26 08:30 UTC, when the session had to land:
+Written at 2026-12-26 08:40 UTC, when the session had to land:
 
 - r30 (``spirula``): whole run ``SIGNOFF FAIL`` on the five slew pins above; antenna check on the
   GDS passed. ``make extra-drc LEVEL=spirula`` (the kit's extra rules, TM2.bR among them) was
-  started on r30's GDS at 06:52 and had not ended. The own checks other than the antenna check
+  started on r30's GDS at 06:52 and had not ended at 08:35. Of its KLayout runs, the back-end
+  table's (TM2.bR executed at 08:08, run ended 08:15) reports no TM2.bR marker and 876 markers of
+  Pad.fR (recommended metal exit length of 7 um at the pads: 517 on Metal2, 64 on each of Metal3
+  to TopMetal1, 103 on TopMetal2); the wells, front-end, density and three of the six extra runs
+  report none; three extra runs were still going. How the run judges the Pad.fR markers was not
+  seen. The own checks other than the antenna check
   were not run on r30.
 - d12 (``spirula_two_lane``): the test pass ended with no router violation; the hold pass, with
   the mended script, was in its third last round (5 SRAM inputs over their slew) and had no GDS.

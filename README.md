@@ -72,7 +72,7 @@ electrical`: five BIST data inputs of `u_echo2`'s SRAM at 0.5977 ns of slew agai
 slow, left when the ECO's last rounds stopped at their limit of three. Routing, antenna, DRC and
 LVS passed, setup +0.103 ns at slow, hold +0.022 ns at fast. `make antenna-gds` passed on its GDS
 (no gate over 220; two at 200.7 and 200.4; none in a macro). The kit's extra rules had not ended
-on it, and the other own checks did not run. d12 (`spirula_two_lane`) was in the ECO's hold pass
+on it (no TM2.bR marker in the part that had), and the other own checks did not run. d12 (`spirula_two_lane`) was in the ECO's hold pass
 at the landing and has no GDS. The figures below are therefore still r29's and d11's, the signed-off
 builds.
 
@@ -158,7 +158,9 @@ have there:
   (1702.32, 2060.48) in `spirula`, where the 10 um TopMetal2 rings of the south and north core
   sides stand 2 um apart over the core's width (5 um asked). d11's grid has the same gap. The grid
   of c6a4612 sets them 5 um apart (r30's power grid: 333.38 to 343.38 and 348.38 to 358.38 um in
-  the south). The kit's extra rules have not yet ended on a GDS of the new grid.
+  the south). On r30's GDS, `make extra-drc` had not ended at the landing; the report of its
+  back-end table, which runs TM2.bR, has no TM2.bR marker, and 876 markers of Pad.fR (recommended
+  metal exit length of 7 um at the pads), which that run had not yet judged.
 - Antenna in the GDS: on d11's GDS the stricter copy of the kit's antenna deck reads 226 on Metal4
   against 200 at `u_core.u_echo3.u_macro/A_ADDR[6]` (net `net13162`), by its name a net that a
   repair made ahead of the SRAM input after the diodes had been placed (d11's database was not at
@@ -187,7 +189,7 @@ Both parts:
   stay.
 - The kit's extra DRC rules, which the whole run leaves out above 10,000 cells as a release does,
   passed on r22's GDS; on r29's GDS they found TM2.bR (Known issues). On r30's GDS they had not
-  ended at the landing.
+  ended at the landing (Known issues: no TM2.bR marker so far, Pad.fR markers not yet judged).
 - r30's whole run fails electrical: the ECO's last rounds buffer only the SRAM inputs over their
   slew, with no margin, and the next round finds others of the same SRAM just over it (4, then 5
   BIST data inputs of `u_echo2`) until the limit of three rounds. d12's hold pass shows the same
