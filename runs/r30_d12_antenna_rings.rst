@@ -171,7 +171,7 @@ congestion-map`` of this build).
 State at the end of this record
 -------------------------------
 
-Written at 2026-12-26 08:40 UTC, when the session had to land:
+Written at 2026-12-26 08:35 UTC, when the session had to land:
 
 - r30 (``spirula``): whole run ``SIGNOFF FAIL`` on the five slew pins above; antenna check on the
   GDS passed. ``make extra-drc LEVEL=spirula`` (the kit's extra rules, TM2.bR among them) was
